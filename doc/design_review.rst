@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
+set of cases came later from a reading of the same two documents. Every case below was worked through the plan,
+and the plan and the specification were changed where the case held. Each row names the testbench run (``+test=``)
+or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An 8x16 horizontal block at eight lanes: strips 8 cycles apart make lane 7's decision at column 3 reach
+       lane 0 of the next strip in one cycle, across the whole lane array.
+     - high
+     - Strips start every max(L, LANES + 1) cycles, and lane 0 reads the last lane's significance from a
+       registered line history.
+     - ``short_lines`` (8x16, 8x32, 4x32 horizontal, 16x8, 32x4 vertical) against the reference model; the
+       choice-loop script shows the last lane reaches lane 0 only through the line-history register.
+   * - R2
+     - One lambda-scaled table set cannot serve blocks of QP 34 and QP 46 in one stream, since their squared
+       steps differ 16-fold and the tables are written only while idle.
+     - high
+     - The distortion is normalized to squared quantization steps, so one table set of bin costs scaled by
+       lambda over the squared step serves QP 4 to 63.
+     - ``qpmix`` (QP 0 to 4, 22, 37, 49, 63 with one table load); the model's unit test at QP 63 in which one
+       table entry moves a decision.
+   * - R3
+     - On a horizontal ramp VVC codes the sign of a +1 difference in a cheap context, while the plan charges a
+       full sign rate.
+     - medium
+     - None. Carrying both neighbours' signs would double the loop state and the cost bus. The specification
+       states that the sign rate takes no context.
+     - The specification's rate model; the model's rate-function unit test.
+   * - R4
+     - Tables loaded, enable set, then ``rst_n`` alone in mid-traffic: with reset tables the next block is costed
+       with zeros while ``CTRL.enable`` is still 1.
+     - high
+     - The tables have no reset and keep their contents through both resets.
+     - ``core_reset``: core reset in mid-traffic, traffic resumed without reloading the tables, an access in the
+       first cycle after the reset.
+   * - R5
+     - A 32x32 header with ``tlast`` on beat 64: counting to 128 swallows the next block and misreads its header.
+     - medium
+     - A block ends at ``tlast`` or at its count, whichever comes first; a short block is zero-filled; after a
+       missing ``tlast`` beats are dropped through the next ``tlast``; either sets the framing error.
+     - ``framing``.
+   * - R6
+     - ``rec_tready`` low holds the lanes' clock gates off, and a one-cycle ``rst_n`` never reaches the gated
+       registers.
+     - medium
+     - Every clock-gate enable includes its domain's reset, and each reset is at least two cycles wide.
+     - ``core_reset``: a two-cycle core reset while ``rec_tready`` is low, then traffic that must match.
+   * - R7
+     - A table write lands while the last block's last lane still uses the tables.
+     - medium
+     - Idle means that every accepted block has had its ``cost_valid``; table writes are accepted only while
+       idle with ``CTRL.enable`` at 0.
+     - ``tables``: a table write in the first cycle that idle allows after a block, then blocks on the new
+       tables.
+   * - R8
+     - 27 costs of 32 bits into one aligned column of selects overflow a lane stripe's horizontal tracks by up
+       to 42%.
+     - high
+     - The three-way compares sit in stage C, one for each of the nine (previous choice, context) pairs; the
+       loop is a 9:1 mux of three bits.
+     - The global-route congestion report of the lanes at the trial placement; the choice-loop script.
+   * - R9
+     - The feed channel was both blocked and assigned the writer, the rotation and the stagger.
+     - medium
+     - A placement blockage strip 2 to 3 um deep along each macro pin edge only; the channel width is derived
+       from its logic area beyond the strip.
+     - The floorplan check script (keep-outs) and the placed utilization of the channel.
+   * - C1
+     - Residuals that arrive while ``CTRL.enable`` is 0 either fill a slot that the engine may not start, so
+       idle never returns and every table write fails, or run on half-written tables when enable falls in
+       mid-block.
+     - high
+     - ``CTRL.enable`` gates only the acceptance of a block's first beat, accepted blocks always complete, and
+       a partly received block keeps the block busy.
+     - ``enable``.
+   * - C2
+     - A table write in flight when one domain is reset is either lost with OKAY or hangs the bus, depending on
+       how the handshake is built.
+     - high
+     - A four-phase level handshake. A table write pending when ``rst_n`` falls ends with SLVERR, and after
+       either reset no new request is issued until the acknowledge is seen low.
+     - ``table_reset``.
+   * - C3
+     - Two sentences of the plan gave opposite rules for an 8x8 block with ``tlast`` on beat 5.
+     - medium
+     - The specification keeps one rule: ``tlast`` or the count, whichever comes first.
+     - ``framing``.
+
+Notes that needed no fix: the level bank's single port serves full rate only with the read-out given priority,
+which the specification states; at QP 4 a clipped BDPCM difference needs only half-scale residuals of opposite
+sign, which the specification states and the ``clip`` case exercises; the plan's own register count at eight
+lanes exceeds 50,000 cells, so the first synthesis decides ``LANES``; static IR drop meets 3% only with straps no
+more than about 40 um apart, which the power grid follows.

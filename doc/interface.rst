@@ -1,0 +1,270 @@
+Kodiak-RDOQ interface
+=====================
+
+This is the block as seen at its ports and registers. The function behind them, the order of the data on each
+stream and the arithmetic are given in the specification (doc/specification.rst).
+
+Ports
+-----
+
+Every stream is AXI4-Stream and every signal of an interface carries that interface's budget, counted from the
+mean clock arrival at the registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Dir
+     - Edge
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     - south
+     -
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - south
+     - 470 ps
+     - core reset, synchronous to ``clk``, active low, at least two cycles
+   * - ``lite_clk``
+     - in
+     - north
+     -
+     - AXI4-Lite clock, ``clk`` divided by 2 with aligned rising edges
+   * - ``lite_rst_n``
+     - in
+     - north
+     - 1,290 ps
+     - AXI4-Lite reset (ARESETn), synchronous to ``lite_clk``, active low, at least two cycles
+   * - ``res_tvalid``, ``res_tready``
+     - in, out
+     - west
+     - 470 ps
+     - residual stream handshake
+   * - ``res_tdata[127:0]``
+     - in
+     - west
+     - 470 ps
+     - eight residuals, value ``i`` in bits ``16i+15:16i``
+   * - ``res_tuser[10:0]``
+     - in
+     - west
+     - 470 ps
+     - block header, read on a block's first beat
+   * - ``res_tlast``
+     - in
+     - west
+     - 470 ps
+     - last beat of a block
+   * - ``lvl_tvalid``, ``lvl_tready``
+     - out, in
+     - east
+     - 590 ps
+     - level stream handshake
+   * - ``lvl_tdata[127:0]``
+     - out
+     - east
+     - 590 ps
+     - eight coded differences, position ``n`` of the half subblock in bits ``16n+15:16n``
+   * - ``lvl_tuser[10:0]``
+     - out
+     - east
+     - 590 ps
+     - the block's header as received, on every beat
+   * - ``lvl_tlast``
+     - out
+     - east
+     - 590 ps
+     - last beat of a block
+   * - ``rec_tvalid``, ``rec_tready``
+     - out, in
+     - east
+     - 530 ps
+     - reconstruction stream handshake
+   * - ``rec_tdata[127:0]``
+     - out
+     - east
+     - 530 ps
+     - eight dequantized residuals
+   * - ``rec_tlast``
+     - out
+     - east
+     - 530 ps
+     - last beat of a block
+   * - ``cost_valid``, ``cost_ready``
+     - out, in
+     - east
+     - 590 ps
+     - block cost handshake
+   * - ``cost_data[31:0]``
+     - out
+     - east
+     - 590 ps
+     - block cost, unsigned, eight fraction bits
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     - both
+     - north
+     - 1,290 ps
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``wstrb``, no ``prot``, timed against ``lite_clk``
+   * - ``scan_en``
+     - in
+     - south
+     - 470 ps
+     - scan shift enable and clock-gate test enable; 0 in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - south
+     - 470 ps
+     - scan chains; ``scan_out`` is 0 in the RTL until the chains are stitched
+
+In the ``shift`` mode every port has a 3.0 ns budget against a 10 ns clock.
+
+Block header
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tuser`` bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``log2w``
+     - W = 4 << ``log2w``
+   * - 3:2
+     - ``log2h``
+     - H = 4 << ``log2h``
+   * - 9:4
+     - ``qp``
+     - QP 0 to 63, values below 4 act as 4
+   * - 10
+     - ``vertical``
+     - BDPCM direction, 0 horizontal, 1 vertical
+
+Registers
+---------
+
+The AXI4-Lite slave decodes a 4 KB window on ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x4B52_01NN``
+     - 0x4B52, version 1, and ``LANES`` in bits 7:0
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 ``idle`` (RO), bit 1 ``framing_error`` (sticky, write 1 to clear)
+   * - 0x100 + 4 (8k + n)
+     - ``T[k][n]``
+     - RW
+     - none
+     - bits 15:0, k 0 to 2, n 0 to 7 (0x100 to 0x15C)
+   * - 0x160
+     - ``S``
+     - RW
+     - none
+     - bits 15:0
+   * - 0x164
+     - ``E``
+     - RW
+     - none
+     - bits 15:0
+
+Unused bits read as 0. A write honours ``axil_wstrb`` byte by byte. A write to a read-only field is ignored. An
+access to an offset not in the table is answered with SLVERR and read data 0.
+
+The slave serves one access at a time, from its acceptance to its response. It accepts a write when both
+``axil_awvalid`` and ``axil_wvalid`` are high, taking both in the same cycle. When a write and a read are both
+offered to an idle slave in the same cycle, the write goes first, and the read is accepted after the write's
+response has been taken, so a read of the same address returns the written value.
+
+Table entries are written only while ``STATUS.idle`` is 1, ``CTRL.enable`` is 0 and the core domain is out of
+reset. A table write at any other time is answered with SLVERR and changes nothing. An accepted table write
+crosses to the ``clk`` domain as a four-phase level handshake (request up, acknowledge up, request down,
+acknowledge down); the entry is written when the acknowledge rises, and the response is OKAY. A table write that
+is pending when ``rst_n`` falls ends with SLVERR, and the entry then holds either its old or its new value. After
+either reset the slave issues no new request until it sees the acknowledge low.
+
+While the core domain is in reset, a read or write of ``STATUS`` or of a table entry is answered with SLVERR (read
+data 0). ``ID`` and ``CTRL`` are served as usual.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Event
+     - Streams and cost
+     - AXI4-Lite and registers
+   * - ``rst_n`` sampled low
+     - Blocks in flight are dropped, including a beat transferred at that edge. From the next cycle
+       ``res_tready``, ``lvl_tvalid``, ``rec_tvalid`` and ``cost_valid`` are low until the reset ends.
+     - ``STATUS`` and table accesses get SLVERR. A pending table write ends with SLVERR and leaves the entry
+       old or new. ``ID``, ``CTRL`` and the tables' contents are unchanged.
+   * - first cycle after ``rst_n`` rises
+     - ``res_tready`` may be high (when ``CTRL.enable`` is 1), and the first beat accepted starts a new block.
+     - ``STATUS`` reads ``idle`` = 1. Table writes are accepted again once the slave has seen the acknowledge
+       low, which it has by the first ``lite_clk`` edge after the reset.
+   * - ``lite_rst_n`` sampled low
+     - A block already accepted completes. No new block starts, since ``CTRL.enable`` is 0.
+     - The slave drops any access in progress, and ``CTRL`` and ``STATUS.framing_error`` are cleared. The
+       master holds its ``valid`` signals low, as AXI4 requires of the interface reset.
+   * - first cycle after ``lite_rst_n`` rises
+     - unchanged
+     - An access offered in this cycle is accepted and served normally.
+
+Contention
+----------
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - AXI4-Lite read and write offered in the same cycle to an idle slave, any addresses
+     - The write is accepted first. The read is accepted after the write response has been taken, so a read of
+       the same address returns the written value.
+   * - Table write while the block is busy or ``CTRL.enable`` is 1
+     - SLVERR, entry unchanged.
+   * - Table write in the first cycle that ``STATUS.idle`` reads 1 after a block
+     - Accepted (OKAY) if ``CTRL.enable`` is 0; the block that follows uses the new entry.
+   * - Residual beats while ``CTRL.enable`` is 0
+     - A first beat is not accepted. A block already started completes. Table writes stay possible.
+   * - ``CTRL.enable`` cleared in the middle of a block
+     - The block completes normally; the next first beat is not accepted.
+   * - Writer and engine on one residual slot
+     - The writer fills one slot while the engine reads the other. A slot is released in the cycle of its last
+       read and can be written from the next cycle on, without a lost cycle.
+   * - Collector write and read-out on one level bank
+     - The read-out has priority on the single port. A collector write waits for its subblock's occupancy bit to
+       be clear, and the read-out for it to be set, so a block two blocks later never overwrites an unread
+       subblock.
+   * - Early ``res_tlast`` and beat count
+     - The block ends at ``tlast`` with zero fill, and the next beat starts a new block.
+   * - Count reached without ``res_tlast``
+     - The block ends at its count; later beats are dropped through the next ``tlast``.
+   * - Framing error and a write of 1 to ``STATUS.framing_error`` in the same cycle
+     - The order is free: the bit may read 1 or 0 afterwards. Software clears it before the next check.

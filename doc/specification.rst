@@ -1,0 +1,346 @@
+Kodiak-RDOQ specification
+=========================
+
+Kodiak-RDOQ is the transform-skip BDPCM rate-distortion quantizer of a screen-content VVC encoder core. It receives
+residual blocks from 4x4 to 32x32 from the prediction stage, chooses a quantized level for every residual by
+rate-distortion cost, and sends three results: the levels as coded BDPCM differences to the entropy coder, the
+dequantized residuals to the reconstruction loop, and the total cost of each block. The block is one flat hard
+macro, ``kodiak_rdoq``, on ASAP7 at 850 MHz, and each of the four encoder cores of the SoC holds one instance.
+
+This document fixes every rule that the RTL, the reference model in ``model/`` and the testbench share. The
+ports and registers are tabled in the interface description (doc/interface.rst).
+
+Parameters
+----------
+
+The lane count ``LANES`` sets the size. Only 4 and 8 are allowed, because every block has 4, 8, 16 or 32 lines
+and must split into whole strips. The value is chosen from the first synthesis and is given in the README and by
+the ``ID`` register. In this document ``N`` stands for ``LANES``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - everything except the AXI4-Lite slave
+   * - ``lite_clk``
+     - 2.352 ns, ``clk`` divided by 2 in the SoC
+     - the AXI4-Lite slave, ``CTRL`` and ``STATUS``
+
+The SoC divides ``lite_clk`` from the source of ``clk`` and aligns their rising edges at the block's pins, so
+every rising edge of ``lite_clk`` coincides with one of ``clk``. Paths between the domains are synchronous and are
+timed as single-cycle ``clk`` paths. There is no synchronizer. A signal that the ``clk`` domain sends to the
+``lite_clk`` domain as a pulse is held for two ``clk`` cycles, so that exactly one ``lite_clk`` edge samples it.
+
+Both resets are active low and synchronous to their own clock: ``rst_n`` for ``clk`` and ``lite_rst_n`` for
+``lite_clk``. A register is cleared at every edge of its clock at which its reset is sampled low. Each reset is
+held low for at least two cycles of its own clock. Every clock-gate enable includes its domain's reset, so a
+reset reaches gated registers while the engine is stalled.
+
+``rst_n`` alone
+   clears the writer, the engine, the lanes, the level buffer state and every output queue. Blocks in flight are
+   dropped, including the beat transferred at the first edge at which ``rst_n`` is sampled low. ``res_tready``,
+   ``lvl_tvalid``, ``rec_tvalid`` and ``cost_valid`` are low in every cycle that follows an edge at which ``rst_n``
+   was sampled low. An output beat that a sink takes at that first edge is a normal transfer. The first beat
+   accepted after ``rst_n`` rises is the first beat of a new block. The cost tables and ``CTRL.enable`` are not
+   changed. An AXI4-Lite access to ``STATUS`` or to a table entry while the core domain is in reset is answered
+   with SLVERR (see the interface description).
+
+``lite_rst_n`` alone
+   clears the AXI4-Lite slave, ``CTRL`` and ``STATUS.framing_error``. ``CTRL.enable`` returns to 0, so no new
+   block is started. A block whose first beat was accepted completes. As AXI4 requires of the interface reset,
+   the master holds every ``valid`` low while ``lite_rst_n`` is low. The slave's ``ready`` and ``valid`` outputs
+   are low in every cycle that follows an edge at which ``lite_rst_n`` was sampled low.
+
+The cost tables have no reset. Their power-up value is undefined, and software loads them before it sets
+``CTRL.enable``. They keep their contents through both resets.
+
+Blocks and their header
+-----------------------
+
+A block arrives on ``res_`` as W x H residuals in raster order, eight 16-bit two's complement values a beat, value
+``i`` in bits ``16i+15:16i`` of ``res_tdata``. A beat of a four-wide block holds two rows. ``res_tuser`` is read on
+the first beat of a block and ignored on the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_tuser`` bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``log2w``
+     - W = 4 << ``log2w`` (4, 8, 16, 32)
+   * - 3:2
+     - ``log2h``
+     - H = 4 << ``log2h``
+   * - 9:4
+     - ``qp``
+     - QP, 0 to 63; a value below 4 is used as 4
+   * - 10
+     - ``vertical``
+     - BDPCM direction, 0 horizontal, 1 vertical
+
+Every field value is legal. A block has ``W*H/8`` beats on every stream.
+
+In horizontal BDPCM a *line* is a row and a *position* is a column. In vertical BDPCM a line is a column and a
+position is a row. A block thus has ``lines`` lines of ``L`` positions (``lines = H, L = W`` for horizontal,
+``lines = W, L = H`` for vertical). Line ``l`` at position ``j`` is residual ``r(l, j)``.
+
+Framing
+~~~~~~~
+
+The writer counts beats against ``W*H/8``.
+
+* ``res_tlast`` on the counted last beat: the block ends normally.
+* ``res_tlast`` on an earlier beat: the block ends at that beat, the residuals it did not receive are zero, and
+  ``STATUS.framing_error`` is set. The next beat is the first beat of a new block.
+* The counted last beat without ``res_tlast``: the block ends at its count and ``STATUS.framing_error`` is set.
+  The following beats are accepted and dropped up to and including the next beat with ``res_tlast``. Dropping
+  does not depend on ``CTRL.enable``.
+
+The beat count and ``res_tlast`` are the only framing inputs. A block ends at whichever of the two comes first.
+
+Starting and stopping
+~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.enable`` gates only the acceptance of a block's first beat. While it is 0, ``res_tready`` is low whenever
+the next beat would be a first beat. Every block whose first beat was accepted runs to completion. Clearing
+``enable`` in the middle of a block changes nothing for that block.
+
+The block is *idle* when every block whose first beat has been accepted has had its ``cost_valid`` asserted. A
+partly received block, a full residual slot and a block anywhere between the feed and its ``cost_valid`` all make
+it busy. ``STATUS.idle`` is this signal. Dropping beats after a missing ``res_tlast`` does not make it busy.
+
+Quantization
+------------
+
+Constants, indexed by ``QP mod 6`` of the block's QP after raising it to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QP mod 6``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - quantizer scale ``Q``
+     - 26214
+     - 23302
+     - 20560
+     - 18396
+     - 16384
+     - 14564
+   * - level scale ``LS``
+     - 40
+     - 45
+     - 51
+     - 57
+     - 64
+     - 72
+
+Let ``s = QP div 6``. All arithmetic below is on exact integers, ``>>`` is an arithmetic (floor) shift, and
+``clip16(x)`` limits ``x`` to the range -32,768 to 32,767.
+
+Rounded level
+   ``a = |r|`` (so -32,768 gives 32,768), ``R = min(32767, (a * Q + 2^(13+s)) >> (14 + s))``.
+
+Candidates
+   index 0 is the level 0, index 1 is ``sign(r) * max(R - 1, 0)``, index 2 is ``sign(r) * R``, where ``sign(r)``
+   is -1 for a negative residual and +1 otherwise. Candidates may be equal (``R`` of 0 or 1).
+
+Dequantization
+   as VVC transform skip with flat scaling (ITU-T H.266, clause 8.7.3, with ``m = 16`` and ``bdShift = 10``):
+   ``dq(c) = clip16((c * 16 * LS * 2^s + 512) >> 10)`` for a signed level ``c``.
+
+Normalized distortion
+   the error ``e = r - dq(c)`` is scaled to units of the quantization step with four fraction bits,
+   ``es = (|e| * Q) >> (10 + s)``, and ``D(c) = 2^32 - 1`` if ``es >= 65536``, else ``es * es``. ``D`` is thus the
+   squared error in squared quantization steps with eight fraction bits.
+
+Costs are unsigned 32-bit numbers with eight fraction bits (the unit is 1/256 of a squared quantization step).
+Every sum of costs saturates at ``2^32 - 1``. Because the distortion is normalized by the step, one set of rate
+tables, holding bin costs scaled by lambda over the squared step, serves every QP.
+
+Rate model
+----------
+
+The tables hold 26 unsigned 16-bit entries in cost units: ``T[k][n]`` for context ``k`` 0 to 2 and magnitude class
+``n`` 0 to 7, the sign rate ``S`` and the escape rate ``E``. The rate of a coded difference ``v`` in context ``k``
+is, with ``m = |v|``:
+
+* ``T[k][0]`` when ``m`` is 0,
+* ``T[k][min(m, 7)] + S`` when ``m`` is 1 to 6,
+* ``T[k][7] + S + E * eg0(m - 7)`` when ``m`` is 7 or more,
+
+where ``eg0(n) = 2 * floor(log2(n + 1)) + 1`` is the length of the order-0 Exp-Golomb code of ``n``. The sign
+rate takes no context. VVC codes the sign of a transform-skip level with a context from both neighbors' signs;
+carrying them would double the state of the choice loop, so this approximation is part of the specification.
+
+Decision
+--------
+
+Lines are decided position by position. Let ``P0, P1, P2`` be the candidates of the previous position in the same
+line, and ``C0, C1, C2`` those of the current position. At position 0 the previous candidates are all 0.
+
+For each previous choice ``p`` and context ``k`` (nine pairs) and each candidate ``c``:
+
+* ``v(c, p) = Cc - Pp`` (a difference of candidates, up to 17 bits),
+* ``J(c, p, k) = min(2^32 - 1, D(c) + rate(v(c, p), k))``,
+* the winner ``w(p, k)`` is the ``c`` of least ``J``; a tie goes to the lower index, which is the smaller
+  magnitude.
+
+The choice at position ``j`` of line ``l`` is ``w(p, k)`` with
+
+* ``p`` the choice at position ``j - 1`` of the same line (0 at position 0),
+* ``k = sig(l, j - 1) + sig(l - 1, j)``, where ``sig`` is 1 when the chosen difference ``v`` at that place is not
+  0. ``sig(l, -1)`` is 0, and ``sig(-1, j)`` is 0 (line 0 of a block has no neighbor line).
+
+The chosen level is ``lev(l, j) = C[choice]``, its significance is ``v(choice, p) != 0`` and its cost is
+``J(choice, p, k)``.
+
+The decoder clips each BDPCM accumulation to 16 bits, so the block keeps the decoder's level beside its own:
+
+* ``dec(l, -1) = 0``,
+* the coded difference ``d(l, j) = clip16(lev(l, j) - dec(l, j - 1))``,
+* ``dec(l, j) = clip16(dec(l, j - 1) + d(l, j))``,
+* the reconstructed residual ``rec(l, j) = dq(dec(l, j))``.
+
+The rate and the context use the differences of candidates, not ``d``. The two differ only after a clipped
+difference, which needs neighbouring residuals of opposite sign near half scale at QP 4 (for example +16,384
+beside -16,385).
+
+The block's cost is the saturating sum of the chosen costs of all its positions.
+
+Processing order
+----------------
+
+A *strip* is ``min(N, lines)`` adjacent lines, processed together, one per lane. Lane ``i`` of strip ``t`` takes
+line ``t*N + i``. Strips follow in order, and strip ``t+1`` starts ``max(L, N + 1)`` cycles after strip ``t``,
+because lane 0 of a strip needs the last lane's decision at the same position of the previous strip, and reads it
+from the registered line history one cycle after the last lane made it. Within a strip lane ``i`` works ``i``
+cycles behind lane 0, so it decides position ``j`` one cycle after lane ``i - 1`` and finds the neighbour's
+significance in a register.
+
+The engine reads one position of a strip a cycle. A 32x32 block takes exactly ``1024 / N`` read cycles. Blocks
+whose lines have ``N`` positions or fewer pay one extra cycle between strips. The next block may start in the cycle
+after its predecessor's last read.
+
+Residual storage
+----------------
+
+The eight residual banks (``fakeregfile_64x64``, two-port, 64 words of 64 bits) hold two blocks, in slots 0 and 1.
+A residual at row ``y`` and column ``x`` of a block in slot ``s`` is stored in bank ``(y + x div 4) mod 8`` at
+address ``32 s + y``, in the 16-bit field ``x mod 4`` of the word. A column segment of eight residuals then sits in
+eight banks and a row segment in two, so either is read in one cycle, and a beat writes two words into two
+different banks. The write mask is tied to all ones. Residuals that an early ``res_tlast`` left out read as zero;
+the RTL may substitute the zeros when it reads, rather than write them.
+
+The writer fills one slot while the engine reads the other. The engine starts a full slot in the cycle after its
+last write. A slot is released in the cycle of its last read, and the writer may fill it from the next cycle on.
+Neither hand-off loses a cycle.
+
+Outputs
+-------
+
+Level stream
+~~~~~~~~~~~~
+
+Levels leave as coded differences ``d`` in the order of VVC transform-skip residual coding (ITU-T H.266, clause
+7.3.11.11): the block's 4x4 subblocks in forward up-right diagonal order over the ``(W/4) x (H/4)`` subblock grid
+(clause 6.5.3), and within each subblock its 16 positions in forward up-right diagonal order. Positions are block
+coordinates ``(x, y)``: for horizontal BDPCM ``x = j, y = l``, for vertical ``x = l, y = j``. Each subblock is two
+beats, scan positions 0 to 7 and then 8 to 15, position ``n`` of a beat in bits ``16n+15:16n``. ``lvl_tuser``
+repeats the block's header, as received, on every beat, and ``lvl_tlast`` marks the block's last beat.
+
+The up-right diagonal scan of a ``w x h`` grid starts at (0, 0) and runs the anti-diagonals ``x + y = 0, 1, 2,
+...`` in turn, each from its lowest-left position upwards to the right, skipping positions outside the grid. For a
+4x4 subblock the positions in order are (0,0), (0,1), (1,0), (0,2), (1,1), (2,0), (0,3), (1,2), (2,1), (3,0),
+(1,3), (2,2), (3,1), (2,3), (3,2), (3,3), written as (x, y).
+
+Reconstruction stream
+~~~~~~~~~~~~~~~~~~~~~
+
+The reconstruction stream carries ``rec(l, j)`` for every position, eight a beat, in processing order: strips in
+order, positions in order within a strip. A strip of eight lines gives one beat a position, value ``i`` being line
+``t*8 + i``. A strip of four lines gives one beat for two positions, values 0 to 3 being lines 0 to 3 of the strip
+at position ``j`` and values 4 to 7 the same lines at position ``j + 1`` (``j`` even). ``rec_tlast`` marks the
+block's last beat.
+
+Cost
+~~~~
+
+``cost_data`` is the block's cost. ``cost_valid`` rises once a block, in block order, and not before the cycle
+after the block's last reconstruction beat has been transferred.
+
+Flow control
+~~~~~~~~~~~~
+
+Every stream follows AXI4-Stream rules: a transfer happens at a rising edge with ``valid`` and ``ready`` both high,
+and an offered beat stays unchanged until it is taken. Back-pressure on ``rec_`` or ``cost_`` stalls the engine as
+a whole; the reconstruction queue holds what is in flight. The level read-out runs on its own. It waits for each
+subblock to be written, and the collector waits for the read-out to free a subblock of the level bank before it
+overwrites it, which stalls the engine once the collector's own buffer is full. No data is lost or reordered under
+any pattern of back-pressure.
+
+Level buffer
+------------
+
+Each level bank (``fakeram7_64x256``, single port) holds one block as 64 words of one subblock each, at address
+``8 * (y div 4) + (x div 4)``, the word holding the subblock's 16 coded differences in scan order. Blocks alternate
+between the banks. Each bank has a 64-bit occupancy map: a collector write waits for a clear bit and sets it, and
+the read-out waits for a set bit and clears it. The read-out has priority on the port. It needs the port every
+second cycle, and at eight lanes the collector needs it on average once every two cycles, in pairs, so the
+collector holds two words.
+
+Throughput and latency
+----------------------
+
+The writer accepts one beat a cycle and the engine reads one position a cycle, so a stream of 32x32 blocks runs at
+one block every ``1024 / N`` cycles (128 at eight lanes) with outputs always ready.
+
+The latency of a 32x32 block is counted from the cycle of the transfer of its last residual beat to the first
+cycle in which its ``cost_valid`` is high. Without contention it is at most ``1024 / N + 24`` cycles (152 at eight
+lanes). Vertical BDPCM needs the last row before it can start, so the engine starts in the cycle after the last
+write and reads for ``1024 / N`` cycles. The remaining 24 cycles cover the first read, the last lane's stagger of
+``N - 1`` cycles, the lane pipeline, the cost sum and the output register. The budget at eight lanes is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - beat register and bank write
+     - 2
+   * - reads of the block
+     - 128
+   * - read data and feed register
+     - 1
+   * - stagger of the last lane
+     - 7
+   * - lane pipeline (Q, D, R, C, S, P)
+     - 10
+   * - cost sum and output
+     - 3
+   * - total
+     - 151
+
+A stage added during timing closure must be paid for elsewhere.
+
+Test
+----
+
+The block has full scan. Every flip-flop is a scan flip-flop on one of 16 chains, ``scan_in[i]`` to
+``scan_out[i]``, and no chain mixes ``clk`` and ``lite_clk`` flip-flops. ``scan_en`` selects shift and is the test
+enable of every clock gate. In the RTL ``scan_out`` is tied low and the chains are stitched during layout. The
+sign-off modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1, both clocks at 100 MHz from the tester,
+every port budgeted at 3.0 ns).
