@@ -161,6 +161,8 @@ Candidates
 Dequantization
    as VVC transform skip with flat scaling (ITU-T H.266, clause 8.7.3, with ``m = 16`` and ``bdShift = 10``):
    ``dq(c) = clip16((c * 16 * LS * 2^s + 512) >> 10)`` for a signed level ``c``.
+   The shift floors the signed product, so a negative level is not the mirror of a positive one (at QP 5 the
+   level 4 gives 5 and the level -4 gives -4). A sign-and-magnitude dequantizer does not match.
 
 Normalized distortion
    the error ``e = r - dq(c)`` is scaled to units of the quantization step with four fraction bits,
