@@ -1,0 +1,39 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 1_floorplan
+
+# every flip-flop to its scan twin of the same size and threshold; scan_replace fails on this kit, so the
+# swap is done on the database, and the scan inputs stay open until the chains are stitched by location
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+set other {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+        if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name]} {
+            lappend other [$inst getName]
+        }
+        continue
+    }
+    set name [$inst getName]
+    set scan_master [$db findMaster SDFH${size}_ASAP7_75t_$vt]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan swap: $swapped flip-flops, [llength $other] left: $other"
+if {[llength $other]} {
+    error "flip-flops without a scan twin: [lrange $other 0 9]"
+}
+
+global_connect
+save_stage 2_scan_swap

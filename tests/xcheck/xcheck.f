@@ -1,0 +1,4 @@
+-y rtl
+-y tb/models
++libext+.sv
+tests/xcheck/xcheck_tb.sv
