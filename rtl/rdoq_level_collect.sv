@@ -19,7 +19,7 @@ module rdoq_level_collect #(
 );
 
   localparam int GROUPS = LANES / 4;
-  localparam int SLOTS = 2;
+  localparam int SLOTS = GROUPS;
   localparam int SCAN_X [16] = '{0, 0, 1, 0, 1, 2, 0, 1, 2, 3, 1, 2, 3, 2, 3, 3};
   localparam int SCAN_Y [16] = '{0, 1, 0, 2, 1, 0, 3, 2, 1, 0, 3, 2, 1, 3, 2, 3};
 
@@ -262,8 +262,14 @@ module rdoq_level_collect #(
     end
   end
 
-  // two-word queue in front of the bank port
-  assign occupancy = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+  // word queue in front of the bank port, one word for each group
+  always_comb begin
+    occupancy = 2'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      occupancy = occupancy + 2'(slot_valid[i]);
+    end
+  end
+
   assign kept = occupancy - {1'b0, write};
   assign filled_next = {1'b0, kept} + {1'b0, push_count};
 
@@ -277,30 +283,44 @@ module rdoq_level_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (kept != 2'd0) begin
-      if (write) begin
-        slot_word[0] <= slot_word[1];
-        slot_addr[0] <= slot_addr[1];
-        slot_bank[0] <= slot_bank[1];
+  if (SLOTS == 2) begin : g_two_slots
+    always_ff @(posedge clk) begin
+      if (kept != 2'd0) begin
+        if (write) begin
+          slot_word[0] <= slot_word[1];
+          slot_addr[0] <= slot_addr[1];
+          slot_bank[0] <= slot_bank[1];
+        end
+      end else if (push_count != 2'd0) begin
+        slot_word[0] <= item_word[0];
+        slot_addr[0] <= item_addr[0];
+        slot_bank[0] <= item_bank[0];
       end
-    end else if (push_count != 2'd0) begin
-      slot_word[0] <= item_word[0];
-      slot_addr[0] <= item_addr[0];
-      slot_bank[0] <= item_bank[0];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (kept == 2'd1 && push_count != 2'd0) begin
-      slot_word[1] <= item_word[0];
-      slot_addr[1] <= item_addr[0];
-      slot_bank[1] <= item_bank[0];
-    end else if (kept == 2'd0 && push_count == 2'd2) begin
-      slot_word[1] <= item_word[1];
-      slot_addr[1] <= item_addr[1];
-      slot_bank[1] <= item_bank[1];
+    always_ff @(posedge clk) begin
+      if (kept == 2'd1 && push_count != 2'd0) begin
+        slot_word[1] <= item_word[0];
+        slot_addr[1] <= item_addr[0];
+        slot_bank[1] <= item_bank[0];
+      end else if (kept == 2'd0 && push_count == 2'd2) begin
+        slot_word[1] <= item_word[1];
+        slot_addr[1] <= item_addr[1];
+        slot_bank[1] <= item_bank[1];
+      end
     end
+
+    assign sure_write = write ? (slot_valid[1] & ~slot_set[1]) : (slot_valid[0] & ~slot_set[0]);
+  end else begin : g_one_slot
+    always_ff @(posedge clk) begin
+      if (kept == 2'd0 && push_count != 2'd0) begin
+        slot_word[0] <= item_word[0];
+        slot_addr[0] <= item_addr[0];
+        slot_bank[0] <= item_bank[0];
+      end
+    end
+
+    assign sure_write = ~write & slot_valid[0] & ~slot_set[0];
   end
 
   // stall
@@ -308,7 +328,6 @@ module rdoq_level_collect #(
   // the words that can complete up to the edge after next, less one write that is sure to happen, would not
   // fit. A head word whose bit is clear is written within two cycles, because the read-out never takes a
   // bank in two cycles running.
-  assign sure_write = write ? (slot_valid[1] & ~slot_set[1]) : (slot_valid[0] & ~slot_set[0]);
   assign after_edge = filled_next;
 
   // A group completes at most one word in two edges, which also keeps idle lanes from holding a stall.
@@ -323,7 +342,7 @@ module rdoq_level_collect #(
     end
   end
 
-  assign stall_next = (after_edge + coming) > (3'd2 + 3'(sure_write));
+  assign stall_next = (after_edge + coming) > (3'(SLOTS) + 3'(sure_write));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

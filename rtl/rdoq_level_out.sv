@@ -1,8 +1,10 @@
 module rdoq_level_out (
   input  logic         clk,
   input  logic         rst_n,
+  // block headers, in block order
   input  logic         hdr_push,
   input  logic [10:0]  hdr_in,
+  // occupancy maps and bank reads
   input  logic [63:0]  map0,
   input  logic [63:0]  map1,
   output logic         rd_issue,
@@ -11,6 +13,7 @@ module rdoq_level_out (
   input  logic [255:0] rd_data0,
   input  logic [255:0] rd_data1,
   output logic         clear_valid,
+  // level stream
   output logic         lvl_tvalid,
   output logic [127:0] lvl_tdata,
   output logic [10:0]  lvl_tuser,
@@ -36,8 +39,9 @@ module rdoq_level_out (
   logic [127:0] upper_data;
   logic         upper_last;
 
-  // Five headers cover the oldest block in read-out, one finished block, one partly written block and the
-  // collector's two words. The collector stops the engine before a sixth block can finish its first word.
+  // Five headers cover the block in read-out, one finished block, one partly written block and a first word
+  // in each of the collector's two queue entries. The collector stops the engine before a sixth block can
+  // finish its first word.
   rdoq_queue #(
     .WIDTH (11),
     .DEPTH (5)
@@ -131,15 +135,23 @@ module rdoq_level_out (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lvl_tlast <= 1'b0;
+    end else if (capture) begin
+      lvl_tlast <= 1'b0;
+    end else if (advance && upper_valid) begin
+      lvl_tlast <= upper_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (capture) begin
       lvl_tdata <= rd_data[127:0];
       lvl_tuser <= hdr;
-      lvl_tlast <= 1'b0;
       upper_data <= rd_data[255:128];
       upper_last <= last_word;
     end else if (advance && upper_valid) begin
       lvl_tdata <= upper_data;
-      lvl_tlast <= upper_last;
     end
   end
 

@@ -19,7 +19,7 @@ module rdoq_rec_out #(
 );
 
   localparam int STAGES = LANES - 1;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = (LANES == 8) ? 3 : 2;
 
   logic             lead_last;
   logic             lead_odd;
@@ -34,7 +34,9 @@ module rdoq_rec_out #(
   logic [127:0]     beat;
   logic             push;
   logic             pop;
+  logic             head_last;
   logic [QUEUE_DEPTH-1:0] filled;
+  logic [2:0]       level;
   logic             stall_next;
 
   assign lead_last = lane_tag[9];
@@ -114,7 +116,7 @@ module rdoq_rec_out #(
     end
   end
 
-  // de-stagger
+  // lane deskew
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     if (i == LANES - 1) begin : g_direct
       assign aligned[i] = lane_rec[16*i +: 16];
@@ -162,22 +164,27 @@ module rdoq_rec_out #(
     .push_data  ({ref_last[STAGES], beat}),
     .pop        (pop),
     .head_valid (rec_tvalid),
-    .head_data  ({rec_tlast, rec_tdata}),
+    .head_data  ({head_last, rec_tdata}),
     .filled     (filled)
   );
 
-  assign rec_last_done = pop & rec_tlast;
+  // queue entries have no reset, so tlast is qualified to stay known while the queue is empty
+  assign rec_tlast = rec_tvalid & head_last;
+  assign rec_last_done = pop & head_last;
 
   // stall
-  // The request is registered and the stall register follows it, so two more beats can arrive after the
-  // decision. The request rises once the queue would hold two beats after this edge.
+  // The request is registered and the stall register follows it, so more beats arrive after the decision:
+  // two with strips of eight lines, one with strips of four, which give a beat every second edge. The
+  // request rises once the queue would hold two beats after this edge.
+  assign level = 3'(filled);
+
   always_comb begin
     if (push && !pop) begin
-      stall_next = filled[0];
+      stall_next = level[0];
     end else if (pop && !push) begin
-      stall_next = filled[2];
+      stall_next = level[2];
     end else begin
-      stall_next = filled[1];
+      stall_next = level[1];
     end
   end
 
