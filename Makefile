@@ -1,4 +1,26 @@
 # rtl and bench
+.DEFAULT_GOAL := test
+SIGNOFF_CONFIG := signoff/kodiak_rdoq.toml
+SIGNOFF_THREADS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+include tools/sim.mk
+
+.PHONY: test model-test model-cases function sim own-checks own-checks-fail signoff
+
+# reference model: unit tests, and the committed cases against a fresh copy
+model-test:
+	$(MAKE) -C model test
+	$(MAKE) -C model check-cases
+
+model-cases:
+	$(MAKE) -C model cases
+
+# the sign-off command's function group on the RTL and bench
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/function -j $(SIGNOFF_THREADS)
+
+sim: sim-verilator
 
 
 # implementation flow
@@ -110,3 +132,119 @@ flow-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 	for fault in 'no object for' 'timing:' 'overlaps' 'not fixed' 'supply pin'; do \
 	    grep -q "^FAIL.*$$fault" $(FLOW_BUILD)/logs/check_faulty.log || { echo "not caught: $$fault"; exit 1; }; done
 	echo "flow gates reject the faulty layout"
+
+# clock tree, detailed route and the finished layout; from the tree on, hold is repaired at the fast corner too
+LATE_CORNERS := slow fast
+FINAL_STAGE ?= 8_route
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+FINAL_DEF := $(FLOW_BUILD)/final.def
+FINAL_SPEF := $(FLOW_BUILD)/$(TOP).spef
+GDS := $(FLOW_BUILD)/$(TOP).gds
+VIEWS := $(FLOW_BUILD)/views
+HANDOFF ?= build/handoff
+KLAYOUT ?= klayout
+
+.PHONY: cts detail-route eco finish gds final-reports clocks-check clocks-check-fails m7-check m7-check-fails \
+    views handoff layout-check
+
+$(FLOW_BUILD)/7_cts.odb: STAGE_SCRIPT = cts.tcl
+$(FLOW_BUILD)/7_cts.odb: export FLOW_CORNERS = $(LATE_CORNERS)
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb flow/cts.tcl
+$(FLOW_BUILD)/8_route.odb: STAGE_SCRIPT = route.tcl
+$(FLOW_BUILD)/8_route.odb: export FLOW_CORNERS = $(LATE_CORNERS)
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb flow/route.tcl
+$(FLOW_BUILD)/9_eco.odb: STAGE_SCRIPT = eco.tcl
+$(FLOW_BUILD)/9_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl
+
+cts: $(FLOW_BUILD)/7_cts.odb
+detail-route: $(FLOW_BUILD)/8_route.odb
+eco: $(FLOW_BUILD)/9_eco.odb
+
+# final DEF, database, netlists and parasitics of the stage that is handed off (FINAL_STAGE=9_eco after an ECO)
+finish: $(FINAL_DEF)
+$(FINAL_DEF): $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/finish.tcl
+	FINISH_STAGE=$(FINAL_STAGE) FLOW_CORNERS="$(LATE_CORNERS)" $(PLACE_ROUTE_COMMAND) flow/finish.tcl \
+	    > $(FLOW_BUILD)/logs/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/finish.log; exit 1; }
+
+gds: $(GDS)
+$(GDS): $(FINAL_DEF) flow/merge_gds.py
+	MERGE_DEF=$(FINAL_DEF) MERGE_GDS=$@ MERGE_TOP=$(TOP) $(KLAYOUT) -zz -r flow/merge_gds.py \
+	    > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/logs/gds.log
+
+# setup and hold of both modes at both corners on the extracted layout
+final-reports: $(FINAL_DEF) flow/report.tcl
+	for mode in func shift; do \
+	    FLOW_SDC=constraints/$$mode.sdc FLOW_CORNERS="$(LATE_CORNERS)" REPORT_STAGE=final REPORT_LABEL=final_$$mode \
+	        REPORT_SPEF=$(FINAL_SPEF) $(PLACE_ROUTE_COMMAND) flow/report.tcl \
+	        > $(FLOW_BUILD)/logs/report_final_$$mode.log 2>&1 || exit 1; done
+	cat $(REPORTS)/final_func_summary.txt $(REPORTS)/final_shift_summary.txt
+
+# skew and insertion delay at the registers and SRAMs, per clock and corner
+CLOCK_TABLE := $(REPORTS)/clock_arrivals.tsv
+$(CLOCK_TABLE): $(FINAL_DEF) flow/clock_arrivals.tcl
+	CLOCK_STAGE=final CLOCK_SPEF=$(FINAL_SPEF) CLOCK_TABLE=$@ FLOW_CORNERS="$(LATE_CORNERS)" \
+	    $(PLACE_ROUTE_COMMAND) flow/clock_arrivals.tcl > $(FLOW_BUILD)/logs/clock_arrivals.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/clock_arrivals.log; exit 1; }
+
+clocks-check: $(CLOCK_TABLE)
+	python3 scripts/check_clocks.py $(CLOCK_TABLE) > $(REPORTS)/clock_check.txt \
+	    || { grep -E '^FAIL|check:' $(REPORTS)/clock_check.txt; exit 1; }
+	tail -1 $(REPORTS)/clock_check.txt
+
+# the clock check must reject a table with one register clocked 100 ps late
+clocks-check-fails: $(CLOCK_TABLE)
+	awk -F'\t' -v OFS='\t' '!done && $$3 == "register" && $$2 == "slow" { $$5 += 100; $$6 += 100; done = 1 } 1' \
+	    $(CLOCK_TABLE) > $(REPORTS)/clock_arrivals_faulty.tsv
+	if python3 scripts/check_clocks.py $(REPORTS)/clock_arrivals_faulty.tsv > $(REPORTS)/clock_check_faulty.txt; then \
+	    echo "clock check passed a faulty table"; exit 1; fi
+	grep -q '^FAIL.*register skew' $(REPORTS)/clock_check_faulty.txt || { echo "not caught: register skew"; exit 1; }
+	echo "clock check rejects the faulty table"
+
+m7-check: $(FINAL_DEF)
+	python3 scripts/check_m7.py $(FINAL_DEF) --tech-lef $(TECH_LEF) > $(REPORTS)/m7_check.txt \
+	    || { grep -E '^FAIL|check:' $(REPORTS)/m7_check.txt; exit 1; }
+	tail -1 $(REPORTS)/m7_check.txt
+
+# the M7 check must reject a layout with a signal wire on a reserved track
+m7-check-fails: $(FINAL_DEF)
+	awk '/^NETS / { nets = 1 } nets == 1 && /\+ ROUTED/ { print; print "      NEW M7 ( 16 1000 ) ( * 50000 )"; \
+	    nets = 2; next } 1' $(FINAL_DEF) > $(FLOW_BUILD)/faulty_m7.def
+	if python3 scripts/check_m7.py $(FLOW_BUILD)/faulty_m7.def --tech-lef $(TECH_LEF) \
+	    > $(REPORTS)/m7_check_faulty.txt; then echo "M7 check passed a faulty layout"; exit 1; fi
+	grep -q '^FAIL.*reach into the reserved tracks' $(REPORTS)/m7_check_faulty.txt \
+	    || { echo "not caught: wire on a reserved track"; exit 1; }
+	echo "M7 check rejects the faulty layout"
+
+# abstract and timing views, one corner a session
+views: $(VIEWS)/$(TOP).lef
+$(VIEWS)/$(TOP).lef: $(FINAL_DEF) flow/views.tcl $(FLOW_SDC)
+	for corner in slow fast; do \
+	    FLOW_CORNERS=$$corner $(PLACE_ROUTE_COMMAND) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; done
+
+handoff: $(GDS) $(VIEWS)/$(TOP).lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(GDS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(FLOW_BUILD)/$(TOP).v \
+	    $(FINAL_SPEF) $(HANDOFF)/
+	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	ls -l $(HANDOFF)
+
+# the layout checks of sign-off on the final DEF and GDS
+layout-check: $(FINAL_DEF) $(GDS)
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,macros,grid,routing \
+	    --out build/signoff/layout_check -j 8
+
+# project checks that the sign-off command doesn't make
+CHECKS_LANES := 4
+include tools/checks.mk
+
+own-checks: check-loop check-vt check-scan xcheck
+
+# each own check must reject a bad input
+own-checks-fail: check-loop-self-test check-vt-self-test check-scan-self-test xcheck-bad
+
+# continuous integration: the README's test command
+test: model-test function flow-ci own-checks own-checks-fail

@@ -55,11 +55,22 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=sizes",
+      "+test=mixed +seed=1",
+      "+test=workload",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=tables",
+      "+test=framing",
+      "+test=short_lines",
+      "+test=qpmix",
+      "+test=clip",
+      "+test=enable",
+      "+test=table_reset"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/rdoq_model.c",
+  "model": "model/rdoq.c",
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_64x256"

@@ -12,4 +12,8 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/V1 Layers/V2 Layers/M7 Layers/M8 Layers/M9 Layers/V7 Layers/V8 Blockages/Routing} {
     lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)
