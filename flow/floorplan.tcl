@@ -54,6 +54,16 @@ proc on_period {x} {
     expr {ceil($x / $::m7_period - 1e-9) * $::m7_period}
 }
 
+# the SRAMs' M4 pins lie on the M4 tracks only where the macro's y is a multiple of the track pitch; off
+# the tracks the router finds no access to them
+set m4_pitch 0.048
+proc on_m4_track {y {direction down}} {
+    if {$direction eq "up"} {
+        return [expr {ceil($y / $::m4_pitch - 1e-9) * $::m4_pitch}]
+    }
+    expr {floor($y / $::m4_pitch + 1e-9) * $::m4_pitch}
+}
+
 set res_banks [macros_of fakeregfile_64x64]
 set level_banks [macros_of fakeram7_64x256]
 set bank_master [[$block findInst [lindex $res_banks 0]] getMaster]
@@ -84,7 +94,7 @@ set column_top [expr {$column_bottom + $column_height}]
 # residual banks: column A mirrored with its pins facing east, column B with its pins facing west
 foreach name $res_banks index {0 1 2 3 4 5 6 7} {
     set row [expr {$index % 4}]
-    set y [expr {$column_top - ($row + 1) * $bank_height - $row * $bank_gap}]
+    set y [on_m4_track [expr {$column_top - ($row + 1) * $bank_height - $row * $bank_gap}]]
     if {$index < 4} {
         place_macro -macro_name $name -location [list $column_a_x $y] -orientation MY -exact
     } else {
@@ -94,9 +104,10 @@ foreach name $res_banks index {0 1 2 3 4 5 6 7} {
 
 # level banks at the north-east and south-east corners, pins facing west
 set level_x [expr {floor(($core_urx - $level_width) / $m7_period) * $m7_period}]
-place_macro -macro_name [lindex $level_banks 0] -location [list $level_x [expr {$core_ury - $level_height}]] \
+place_macro -macro_name [lindex $level_banks 0] \
+    -location [list $level_x [on_m4_track [expr {$core_ury - $level_height}]]] -orientation R0 -exact
+place_macro -macro_name [lindex $level_banks 1] -location [list $level_x [on_m4_track $core_lly up]] \
     -orientation R0 -exact
-place_macro -macro_name [lindex $level_banks 1] -location [list $level_x $core_lly] -orientation R0 -exact
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

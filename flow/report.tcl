@@ -3,8 +3,12 @@ set stage $::env(REPORT_STAGE)
 load_stage $stage
 set reports $build/reports
 file mkdir $reports
+set label [expr {[info exists ::env(REPORT_LABEL)] ? $::env(REPORT_LABEL) : $stage}]
 
-if {[string match *route* $stage]} {
+if {[info exists ::env(REPORT_SPEF)]} {
+    # extracted parasitics: the kit has one set of rules, which serves every corner
+    read_spef $::env(REPORT_SPEF)
+} elseif {[string match *route* $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -12,18 +16,31 @@ if {[string match *route* $stage]} {
 
 # timing at the slow corner, ideal clocks, with the SDC's derates and uncertainty
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
-    > $reports/${stage}_setup.rpt
-report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/${stage}_setup_ends.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
-check_setup -verbose > $reports/${stage}_constraint_checks.rpt
-report_design_area > $reports/${stage}_area.rpt
+    > $reports/${label}_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/${label}_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${label}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical.rpt
+check_setup -verbose > $reports/${label}_constraint_checks.rpt
+report_design_area > $reports/${label}_area.rpt
 
 # summary
-set out [open $reports/${stage}_summary.txt w]
-puts $out "stage $stage"
+set out [open $reports/${label}_summary.txt w]
+puts $out "stage $label"
 puts $out [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $out [format "hold wns %.1f ps" [sta::worst_slack -min]]
+if {[llength $corners] > 1} {
+    foreach scene [sta::scenes] {
+        puts $out [format "%s: setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps" [$scene name] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+if {$::clock_tree_built} {
+    report_clock_skew -digits 1 > $reports/${label}_skew.rpt
+    report_clock_latency -digits 1 >> $reports/${label}_skew.rpt
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +56,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match TAPCELL* $name]} {
         set kind tap
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+        continue
     } else {
         set kind cell
         regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt
@@ -52,4 +71,9 @@ puts $out [format "utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 ov
     [expr {100.0 * ([dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]) / $core_area}] \
     [dict get $areas cell] [dict get $areas tap] [dict get $areas macro] $core_area]
 close $out
-puts [read [open $reports/${stage}_summary.txt]]
+puts [read [open $reports/${label}_summary.txt]]
+
+# the scan enable is constant in both modes, so the slew of its tree shows only once it is freed, as sign-off
+# judges it
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/${label}_electrical_scan_enable.rpt

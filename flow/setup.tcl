@@ -4,17 +4,36 @@ set top kodiak_rdoq
 
 set_thread_count 8
 
-# slow corner timing
+# libraries by corner: the slow one alone through placement, the fast one as well from the clock tree on,
+# for hold repair; the SRAM macros have one view, which stands in both
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+
+proc corner_libraries {corner} {
+    set process [dict get {slow SS fast FF} $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    lappend files $::lib_dir/fakeregfile_64x64.lib $::lib_dir/fakeram7_64x256.lib
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [corner_libraries $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+} else {
+    foreach file [corner_libraries $corners] {
+        read_liberty $file
+    }
+}
 
 proc read_physical {} {
     read_lef $::platform/lef/asap7_tech_1x_201209.lef
@@ -27,7 +46,11 @@ proc read_physical {} {
 
 proc load_stage {name} {
     read_db $::build/$name.odb
+    set ::clock_tree_built [expr {![regexp {^[1-6]_} $name]}]
     read_sdc $::env(FLOW_SDC)
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     after_load
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
@@ -45,3 +68,11 @@ proc save_stage {name} {
 # cells that repair may not bring in, as in synthesis
 set barred_cells {*DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *x1p*_ASAP7* *xp*_ASAP7* *DFF*_ASAP7_75t_SL
     *SDF*_ASAP7_75t_SL *BUF*_ASAP7_75t_SL}
+
+# fill in each threshold voltage, since a gap takes a filler of the implant of the cells beside it
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
