@@ -302,7 +302,7 @@ Each level bank (``fakeram7_64x256``, single port) holds one block as 64 words o
 between the banks. Each bank has a 64-bit occupancy map: a collector write waits for a clear bit and sets it, and
 the read-out waits for a set bit and clears it. The read-out has priority on the port. It needs the port every
 second cycle, and at eight lanes the collector needs it on average once every two cycles, in pairs, so the
-collector holds two words.
+collector holds two words. At four lanes it needs the port once every four cycles and holds one word.
 
 Throughput and latency
 ----------------------
@@ -314,29 +314,41 @@ The latency of a 32x32 block is counted from the cycle of the transfer of its la
 cycle in which its ``cost_valid`` is high. Without contention it is at most ``1024 / N + 24`` cycles (152 at eight
 lanes). Vertical BDPCM needs the last row before it can start, so the engine starts in the cycle after the last
 write and reads for ``1024 / N`` cycles. The remaining 24 cycles cover the first read, the last lane's stagger of
-``N - 1`` cycles, the lane pipeline, the cost sum and the output register. The budget at eight lanes is:
+``N - 1`` cycles, the lane pipeline, the cost sum and the output register:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Cycles at four lanes
+     - Cycles at eight lanes
    * - beat register and bank write
      - 2
+     - 2
    * - reads of the block
+     - 256
      - 128
    * - read data and feed register
      - 1
+     - 1
    * - stagger of the last lane
+     - 3
      - 7
    * - lane pipeline (Q, D, R, C, S, P)
      - 10
-   * - cost sum and output
-     - 3
-   * - total
-     - 151
+     - 10
+   * - last reconstruction beat and cost register
+     - 2
+     - 2
+   * - total, against the bound
+     - 274 of 280
+     - 150 of 152
 
 A stage added during timing closure must be paid for elsewhere.
+
+The latency is measured without contention. At four lanes a source that offers a beat every cycle fills the two
+residual slots twice as fast as the engine reads them, so blocks then wait for a free slot. The testbench takes
+the block interval from such a stream and the latency from a stream whose 32x32 blocks start 256 cycles apart.
 
 Test
 ----
@@ -346,3 +358,55 @@ The block has full scan. Every flip-flop is a scan flip-flop on one of 16 chains
 enable of every clock gate. In the RTL ``scan_out`` is tied low and the chains are stitched during layout. The
 sign-off modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1, both clocks at 100 MHz from the tester,
 every port budgeted at 3.0 ns).
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle at 52% starting utilization, sized from the synthesis of the four-lane RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after synthesis
+     - 9,245 um2
+   * - macros (8 x 8.36 x 28 um and 2 x 33.25 x 46.8 um)
+     - 4,985 um2
+   * - core (cells and macros at 52%, 3:2, on the site grid)
+     - 202.77 x 134.46 um, 27,264 um2, 52.2%
+   * - die (core plus a 1.08 um margin)
+     - 204.93 x 136.62 um, 27,998 um2
+
+Data flows from west to east. The residual banks stand in two columns of four at the west edge, from y = 10.8 to
+126.0 um, and face each other across the feed channel: column A at x = 1.5 um is mirrored so its pins face east,
+and column B at x = 27.6 um has its pins facing west. The channel is 17 um wide. The writer, the read addressing
+and the rotation need only about 130 um2 (under 2 um at 60% density), so the width is set by the 512 read-data
+wires of both columns that it carries to the rotation, for which 12 um is kept, plus a 2.5 um placement blockage
+strip in front of each pin edge. The lanes fill the middle of the die, and their
+stripes run east-west. The level banks stand at the north-east and south-east corners with their pins facing
+west, and the level output, the reconstruction queue and the cost logic lie between them. Every macro has a
+1.08 um halo.
+
+Pins follow the data: ``res_`` on the west edge, ``lvl_``, ``rec_`` and ``cost_`` on the east edge (M4 and M6),
+``axil_``, ``lite_clk`` and ``lite_rst_n`` on the north edge, and ``clk``, ``rst_n`` and ``scan_`` on the south
+edge (M5).
+
+Signals use M2 to M7. A third of the M7 tracks (8 of every 24, as routing blockages 0.48 um wide every 1.536 um)
+is reserved for the chip's routes over the block.
+
+The power grid has M1 and M2 rails under every row, M5 straps every 10.75 um down to the rails, and an M8 and M9
+mesh every 21.5 um over the whole block. Each macro gets M5 straps every 1.536 um over its M4 supply pins. The
+specification's static drop of 3% a rail is judged with 2 mW for each 64x64 macro and 5 mW for each 64x256 macro;
+the strap pitch lies well inside the 40 um that the drop allows.
+
+Clocking
+--------
+
+``clk`` enters at the south edge and ``lite_clk`` at the north edge. Each gets its own tree. The SRAM clock pins
+are taken off the clock nets before the tree is built and hung on the register tree afterwards, so that the
+macros are clocked with their registers. Clock wires are estimated on M5, the tree uses BUFx4 to BUFx12f buffers,
+and its skew is bounded at 25 ps. The lanes and the feed are clocked through one clock gate each, enabled by the
+engine's registered stall or the reset. After the tree the constraints are read again, so that the port budgets
+count from the built tree's mean arrival, and hold is repaired at the fast corner.
+
