@@ -29,7 +29,7 @@ check-cases: $(BUILD)/rdoq_cases
 	rm -rf $(BUILD)/cases
 	$(BUILD)/rdoq_cases $(BUILD)/cases 8 > /dev/null
 	$(BUILD)/rdoq_cases $(BUILD)/cases/lanes4 4 > /dev/null
-	diff -r -x README.rst $(CASES) $(BUILD)/cases
+	diff -r -x README.rst -x "*.tcl" -x "*.py" -x "*.sdc" $(CASES) $(BUILD)/cases
 
 clean:
 	rm -rf $(BUILD)

@@ -14,7 +14,11 @@ enum fill {
     FILL_TIE,
     FILL_SCREEN,
     FILL_HALF,
-    FILL_KINDS
+    FILL_ALTERNATE,
+    FILL_RAMP,
+    FILL_SPREAD,
+    FILL_DROP_EVEN,
+    FILL_DROP_ODD
 };
 
 enum {
@@ -77,6 +81,47 @@ static void make_tables(struct rdoq_tables *tables, int bit, int jitter)
     }
     tables->sign = entry(bit + random_range(-jitter, jitter));
     tables->escape = entry(bit + random_range(-jitter, jitter));
+}
+
+static void make_high_tables(struct rdoq_tables *tables)
+{
+    int k;
+    int n;
+
+    for (k = 0; k < 3; k++)
+        for (n = 0; n < 8; n++)
+            tables->t[k][n] = (uint16_t)random_range(0xF000, 0xFFFF);
+    tables->sign = (uint16_t)random_range(0xF000, 0xFFFF);
+    tables->escape = (uint16_t)random_range(0xF000, 0xFFFF);
+}
+
+/* entries from both ends and the middle of the range, in no order, so that bins rank unusually */
+static uint16_t unordered_entry(void)
+{
+    static const uint16_t corners[6] = {0, 1, 0x7FFF, 0x8000, 0xFFFE, 0xFFFF};
+
+    switch (random_range(0, 3)) {
+    case 0:
+        return corners[random_range(0, 5)];
+    case 1:
+        return (uint16_t)random_range(0, 255);
+    case 2:
+        return (uint16_t)random_range(0xFF00, 0xFFFF);
+    default:
+        return (uint16_t)random_range(0, 0xFFFF);
+    }
+}
+
+static void make_unordered_tables(struct rdoq_tables *tables)
+{
+    int k;
+    int n;
+
+    for (k = 0; k < 3; k++)
+        for (n = 0; n < 8; n++)
+            tables->t[k][n] = unordered_entry();
+    tables->sign = unordered_entry();
+    tables->escape = unordered_entry();
 }
 
 /* residuals */
@@ -177,6 +222,51 @@ static void fill_block(struct rdoq_block *block, enum fill kind)
                 value = (position & 1) ? -16385 - random_range(0, 4) : 16384 + random_range(0, 4);
                 if (line & 1)
                     value = -value - 1;
+                break;
+            case FILL_ALTERNATE:
+                value = 32767 - random_range(0, 3);
+                if ((line + position) & 1)
+                    value = -value - 1;
+                break;
+            case FILL_RAMP:
+                value = position * 4096 - 16384;
+                if (line & 1)
+                    value = -value;
+                break;
+            case FILL_DROP_EVEN:
+            case FILL_DROP_ODD:
+                if ((line & 1) == (kind == FILL_DROP_ODD) && position % 3 == 0)
+                    run_value = random_sign() * random_range(1, 6);
+                if ((line & 1) != (kind == FILL_DROP_ODD))
+                    value = 0;
+                else if (position % 3 == 0)
+                    value = run_value * step;
+                else if (position % 3 == 1)
+                    value = (run_value * 10 + (run_value > 0 ? 6 : -6)) * step / 10;
+                else
+                    value = (run_value > 0 ? -1 : 1) * random_range(55, 70) * step / 100;
+                break;
+            case FILL_SPREAD:
+                switch (random_range(0, 5)) {
+                case 0:
+                    value = 0;
+                    break;
+                case 1:
+                    value = random_range(-3, 3);
+                    break;
+                case 2:
+                    value = random_range(-32768, 32767);
+                    break;
+                case 3:
+                    value = 32767;
+                    break;
+                case 4:
+                    value = -32768;
+                    break;
+                default:
+                    value = random_range(-2000, 2000);
+                    break;
+                }
                 break;
             default:
                 break;
@@ -287,7 +377,7 @@ static void case_mixed(struct stream *stream, struct rdoq_tables *tables)
     tables->t[1][5] = tables->t[1][4];
     tables->t[2][1] = tables->t[2][0];
     for (n = 0; n < 40; n++) {
-        random_block(&block, random_range(0, 63), random_range(0, 1), (enum fill)random_range(0, FILL_KINDS - 2));
+        random_block(&block, random_range(0, 63), random_range(0, 1), (enum fill)random_range(0, FILL_SCREEN));
         push_block(stream, &block, n % 3 == 1, TLAST_NORMAL);
     }
 }
@@ -397,7 +487,45 @@ static void case_reset_after(struct stream *stream, struct rdoq_tables *tables)
 
     make_tables(tables, 36, 9);
     for (n = 0; n < 6; n++) {
-        random_block(&block, random_range(0, 63), random_range(0, 1), (enum fill)random_range(1, FILL_KINDS - 2));
+        random_block(&block, random_range(0, 63), random_range(0, 1), (enum fill)random_range(1, FILL_SCREEN));
+        push_block(stream, &block, 0, TLAST_NORMAL);
+    }
+}
+
+/* full-scale and spread residuals at the ends of the QP range, so that costs reach the top of every sum */
+static void extreme_blocks(struct stream *stream)
+{
+    static const int qps[9] = {4, 63, 62, 5, 57, 51, 45, 12, 33};
+    static const enum fill kinds[4] = {FILL_LARGE, FILL_ALTERNATE, FILL_SPREAD, FILL_RAMP};
+    int n;
+
+    for (n = 0; n < 36; n++) {
+        random_block(&block, n < 27 ? qps[n % 9] : random_range(0, 63), random_range(0, 1), kinds[n % 4]);
+        push_block(stream, &block, 0, TLAST_NORMAL);
+    }
+}
+
+static void case_high_tables(struct stream *stream, struct rdoq_tables *tables)
+{
+    make_high_tables(tables);
+    extreme_blocks(stream);
+}
+
+static void case_unordered_tables(struct stream *stream, struct rdoq_tables *tables)
+{
+    make_unordered_tables(tables);
+    extreme_blocks(stream);
+}
+
+/* on every other line a level held for a position, then a small residual of the other sign, so that a choice of the
+   lower candidate without significance is followed by a choice of zero */
+static void case_drops(struct stream *stream, struct rdoq_tables *tables)
+{
+    int n;
+
+    make_tables(tables, 72, 8);
+    for (n = 0; n < 24; n++) {
+        random_block(&block, random_range(4, 51), random_range(0, 1), (n & 1) ? FILL_DROP_ODD : FILL_DROP_EVEN);
         push_block(stream, &block, 0, TLAST_NORMAL);
     }
 }
@@ -420,6 +548,9 @@ static const struct case_entry cases[] = {
     {"tables_a", 0x4B520008, case_tables_a},
     {"tables_b", 0x4B520008, case_tables_b},
     {"reset_after", 0x4B520009, case_reset_after},
+    {"high_tables", 0x4B52000A, case_high_tables},
+    {"unordered_tables", 0x4B52000B, case_unordered_tables},
+    {"drops", 0x4B52000C, case_drops},
 };
 
 static uint32_t stream_digest(const struct stream *stream, const struct rdoq_tables *tables, int lanes)
@@ -483,7 +614,7 @@ int main(int argc, char **argv)
         snprintf(folder, sizeof(folder), "%s/%s", argv[1], cases[n].name);
         if (rdoq_write_case(folder, &tables, stream.beats, stream.count, lanes) != 0)
             return 1;
-        printf("%-12s %6zu res beats\n", cases[n].name, stream.count);
+        printf("%-16s %6zu res beats\n", cases[n].name, stream.count);
         free(stream.beats);
     }
     return 0;

@@ -901,12 +901,18 @@ module kodiak_rdoq_tb;
     play_case("sizes", 1'b0);
   endtask
 
-  // random traffic with random gaps and back-pressure
+  // random traffic with random gaps and back-pressure, then levels that drop to zero after a held level
 
   task automatic test_mixed();
     set_traffic(25, 70, 70, 60, 3);
     lite_ready_delay = 3;
-    play_case("mixed", 1'b0);
+    read_case("mixed");
+    load_tables();
+    set_enable(1'b1);
+    at_negedge();
+    queue_blocks(0, block_count);
+    play_next_case("drops");
+    finish_run(1'b0);
   endtask
 
   // sustained 32x32 blocks, first with the source always valid for the block interval, then with each first beat
@@ -1537,7 +1543,7 @@ module kodiak_rdoq_tb;
     finish_run(1'b0);
   endtask
 
-  // short lines under rec_ and cost_ back-pressure, QP mix mainly under lvl_ back-pressure, clipping with input gaps
+  // short lines under rec_ and cost_ back-pressure, QP mix mainly under lvl_ back-pressure
 
   task automatic test_case(input string name);
     case (name)
@@ -1548,6 +1554,34 @@ module kodiak_rdoq_tb;
     stall_length = 400;
     lite_ready_delay = 3;
     play_case(name, 1'b0);
+  endtask
+
+  // tables are written only while idle with enable at 0
+  task automatic play_next_case(input string name);
+    wait_drained(RUN_LIMIT);
+    set_enable(1'b0);
+    read_case(name);
+    load_tables();
+    set_enable(1'b1);
+    at_negedge();
+    queue_blocks(0, block_count);
+  endtask
+
+  // clipping with input gaps, then full-scale residuals at QP 4 to 63 under bins near 0xffff and under bins in no
+  // order, so that every lane's sums and compares reach the top of their range
+
+  task automatic test_extremes();
+    set_traffic(40, 90, 40, 90, 0);
+    stall_length = 400;
+    lite_ready_delay = 3;
+    read_case("clip");
+    load_tables();
+    set_enable(1'b1);
+    at_negedge();
+    queue_blocks(0, block_count);
+    play_next_case("high_tables");
+    play_next_case("unordered_tables");
+    finish_run(1'b0);
   endtask
 
   // acceptance gated by CTRL.enable
@@ -1733,7 +1767,7 @@ module kodiak_rdoq_tb;
       "framing": test_framing();
       "short_lines": test_case("short_lines");
       "qpmix": test_case("qpmix");
-      "clip": test_case("clip");
+      "clip": test_extremes();
       "enable": test_enable();
       "table_reset": test_table_reset();
       default: fail($sformatf("unknown test %s", test_name));
