@@ -45,8 +45,19 @@ export FLOW_NETLIST := $(SYNTH_NETLIST)
 .PHONY: synth outline floorplan place route reports picture flow-check floorplan-check floorplan-check-fails \
     equivalence signoff-early flow-ci flow-check-fails
 
+# a stage is redone when the content of its sources changes, not their dates
+STAMPS := build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): tools/synth.tcl $(FLOW_SDC) $(DESIGN_JSON) $(RTL_FILES)
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl $(FLOW_SDC) $(DESIGN_JSON) $(RTL_FILES))
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_COMMAND) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -64,23 +75,23 @@ $(FLOW_BUILD)/logs:
 	mkdir -p $@ $(REPORTS)
 
 $(FLOW_BUILD)/1_floorplan.odb: STAGE_SCRIPT = floorplan.tcl
-$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_OUTLINE) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(call content,$(FLOW_OUTLINE) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SDC))
 $(FLOW_BUILD)/2_scan_swap.odb: STAGE_SCRIPT = scan_swap.tcl
-$(FLOW_BUILD)/2_scan_swap.odb: $(FLOW_BUILD)/1_floorplan.odb flow/scan_swap.tcl
+$(FLOW_BUILD)/2_scan_swap.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,flow/scan_swap.tcl)
 $(FLOW_BUILD)/3_place_global.odb: STAGE_SCRIPT = place.tcl
-$(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/2_scan_swap.odb flow/place.tcl
+$(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/2_scan_swap.odb $(call content,flow/place.tcl)
 $(FLOW_BUILD)/4_scan_stitch.odb: STAGE_SCRIPT = scan_stitch.tcl
-$(FLOW_BUILD)/4_scan_stitch.odb: $(FLOW_BUILD)/3_place_global.odb flow/scan_stitch.tcl
+$(FLOW_BUILD)/4_scan_stitch.odb: $(FLOW_BUILD)/3_place_global.odb $(call content,flow/scan_stitch.tcl)
 $(FLOW_BUILD)/5_place_detail.odb: STAGE_SCRIPT = detail_place.tcl
-$(FLOW_BUILD)/5_place_detail.odb: $(FLOW_BUILD)/4_scan_stitch.odb flow/detail_place.tcl
+$(FLOW_BUILD)/5_place_detail.odb: $(FLOW_BUILD)/4_scan_stitch.odb $(call content,flow/detail_place.tcl)
 $(FLOW_BUILD)/6_route_global.odb: STAGE_SCRIPT = global_route.tcl
-$(FLOW_BUILD)/6_route_global.odb: $(FLOW_BUILD)/5_place_detail.odb flow/global_route.tcl
+$(FLOW_BUILD)/6_route_global.odb: $(FLOW_BUILD)/5_place_detail.odb $(call content,flow/global_route.tcl)
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/5_place_detail.odb
 route: $(FLOW_BUILD)/6_route_global.odb
 
-reports: $(FLOW_BUILD)/6_route_global.odb flow/report.tcl
+reports: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/report.tcl)
 	for stage in 4_scan_stitch 5_place_detail 6_route_global; do \
 	    REPORT_STAGE=$$stage $(PLACE_ROUTE_COMMAND) flow/report.tcl > $(FLOW_BUILD)/logs/report_$$stage.log 2>&1 \
 	        || exit 1; done
@@ -92,7 +103,7 @@ picture: $(FLOW_BUILD)/6_route_global.odb
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 
 # gates of the flow: constraints that match, constrained endpoints, legal macros, joined supplies
-flow-check: $(FLOW_BUILD)/5_place_detail.odb flow/check.tcl
+flow-check: $(FLOW_BUILD)/5_place_detail.odb $(call content,flow/check.tcl)
 	CHECK_STAGE=5_place_detail CHECK_SDC="$(MODE_SDC)" $(PLACE_ROUTE_COMMAND) flow/check.tcl \
 	    > $(FLOW_BUILD)/logs/check.log 2>&1 || { grep -E '^FAIL|check:' $(FLOW_BUILD)/logs/check.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/logs/check.log
@@ -149,13 +160,13 @@ KLAYOUT ?= klayout
 
 $(FLOW_BUILD)/7_cts.odb: STAGE_SCRIPT = cts.tcl
 $(FLOW_BUILD)/7_cts.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb flow/cts.tcl
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/cts.tcl)
 $(FLOW_BUILD)/8_route.odb: STAGE_SCRIPT = route.tcl
 $(FLOW_BUILD)/8_route.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb flow/route.tcl
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb $(call content,flow/route.tcl)
 $(FLOW_BUILD)/9_eco.odb: STAGE_SCRIPT = eco.tcl
 $(FLOW_BUILD)/9_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb flow/eco.tcl
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb $(call content,flow/eco.tcl)
 
 cts: $(FLOW_BUILD)/7_cts.odb
 detail-route: $(FLOW_BUILD)/8_route.odb
@@ -163,12 +174,12 @@ eco: $(FLOW_BUILD)/9_eco.odb
 
 # final DEF, database, netlists and parasitics of the stage that is handed off (FINAL_STAGE=9_eco after an ECO)
 finish: $(FINAL_DEF)
-$(FINAL_DEF): $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/finish.tcl
+$(FINAL_DEF): $(FLOW_BUILD)/$(FINAL_STAGE).odb $(call content,flow/finish.tcl)
 	FINISH_STAGE=$(FINAL_STAGE) FLOW_CORNERS="$(LATE_CORNERS)" $(PLACE_ROUTE_COMMAND) flow/finish.tcl \
 	    > $(FLOW_BUILD)/logs/finish.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/finish.log; exit 1; }
 
 gds: $(GDS)
-$(GDS): $(FINAL_DEF) flow/merge_gds.py
+$(GDS): $(FINAL_DEF) $(call content,flow/merge_gds.py)
 	MERGE_DEF=$(FINAL_DEF) MERGE_GDS=$@ MERGE_TOP=$(TOP) $(KLAYOUT) -zz -r flow/merge_gds.py \
 	    > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/logs/gds.log
@@ -183,7 +194,7 @@ final-reports: $(FINAL_DEF) flow/report.tcl
 
 # skew and insertion delay at the registers and SRAMs, per clock and corner
 CLOCK_TABLE := $(REPORTS)/clock_arrivals.tsv
-$(CLOCK_TABLE): $(FINAL_DEF) flow/clock_arrivals.tcl
+$(CLOCK_TABLE): $(FINAL_DEF) $(call content,flow/clock_arrivals.tcl)
 	CLOCK_STAGE=final CLOCK_SPEF=$(FINAL_SPEF) CLOCK_TABLE=$@ FLOW_CORNERS="$(LATE_CORNERS)" \
 	    $(PLACE_ROUTE_COMMAND) flow/clock_arrivals.tcl > $(FLOW_BUILD)/logs/clock_arrivals.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/clock_arrivals.log; exit 1; }
@@ -219,7 +230,7 @@ m7-check-fails: $(FINAL_DEF)
 
 # abstract and timing views, one corner a session
 views: $(VIEWS)/$(TOP).lef
-$(VIEWS)/$(TOP).lef: $(FINAL_DEF) flow/views.tcl $(FLOW_SDC)
+$(VIEWS)/$(TOP).lef: $(FINAL_DEF) $(call content,flow/views.tcl $(FLOW_SDC))
 	for corner in slow fast; do \
 	    FLOW_CORNERS=$$corner $(PLACE_ROUTE_COMMAND) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; done
@@ -248,3 +259,12 @@ own-checks-fail: check-loop-self-test check-vt-self-test check-scan-self-test xc
 
 # continuous integration: the README's test command
 test: model-test function flow-ci own-checks own-checks-fail
+
+# the whole sign-off: every result rebuilt from the sources, then the sign-off command and the own checks
+SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST)
+signoff: handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) floorplan-check clocks-check m7-check || status=1; \
+	$(MAKE) $(SIGNOFF_FINAL_CHECKS) own-checks || status=1; \
+	exit $$status

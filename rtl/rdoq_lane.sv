@@ -703,10 +703,15 @@ module rdoq_lane #(
   logic [1:0] select_choice;
   logic       select_significant;
 
+  // the unused index code 3 reads entry 2, so that every read of the three-entry arrays is defined
+  function automatic logic [1:0] index3(input logic [1:0] index);
+    index3 = (index == 2'd3) ? 2'd2 : index;
+  endfunction
+
   always_comb begin
-    select_previous = compare_first_q ? 2'd0 : loop_choice_q;
+    select_previous = compare_first_q ? 2'd0 : index3(loop_choice_q);
     select_context = 2'(compare_first_q ? 1'b0 : loop_sig_q) + 2'(nb_sig);
-    select_choice = compare_winner_q[select_previous][select_context];
+    select_choice = index3(compare_winner_q[select_previous][select_context]);
     select_significant = compare_significant_q[select_previous][select_context];
   end
 
