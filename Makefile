@@ -1,8 +1,9 @@
 # rtl and bench
+export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := test
 SIGNOFF_CONFIG := signoff/kodiak_rdoq.toml
 SIGNOFF_THREADS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 include tools/sim.mk
 
