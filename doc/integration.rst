@@ -37,7 +37,7 @@ Physical
    * - Item
      - Value
    * - outline
-     - 204.93 x 136.62 um
+     - 203.31 x 135.54 um
    * - signal layers
      - M1 to M7; 8 of every 24 M7 tracks are left free for routes over the block
    * - supply

@@ -362,7 +362,8 @@ every port budgeted at 3.0 ns).
 Floorplan
 ---------
 
-The die is a 3:2 rectangle at 52% starting utilization, sized from the synthesis of the four-lane RTL:
+The die is a 3:2 rectangle at 52% starting utilization, sized from the synthesis of the frozen four-lane RTL
+(65,864 cells):
 
 .. list-table::
    :header-rows: 1
@@ -370,16 +371,16 @@ The die is a 3:2 rectangle at 52% starting utilization, sized from the synthesis
    * - Quantity
      - Value
    * - standard cells after synthesis
-     - 9,245 um2
+     - 8,986 um2
    * - macros (8 x 8.36 x 28 um and 2 x 33.25 x 46.8 um)
      - 4,985 um2
    * - core (cells and macros at 52%, 3:2, on the site grid)
-     - 202.77 x 134.46 um, 27,264 um2, 52.2%
+     - 201.15 x 133.38 um, 26,829 um2, 52.1%
    * - die (core plus a 1.08 um margin)
-     - 204.93 x 136.62 um, 27,998 um2
+     - 203.31 x 135.54 um, 27,557 um2
 
-Data flows from west to east. The residual banks stand in two columns of four at the west edge, from y = 10.8 to
-126.0 um, and face each other across the feed channel: column A at x = 1.5 um is mirrored so its pins face east,
+Data flows from west to east. The residual banks stand in two columns of four at the west edge, from y = 10.3 to
+125.5 um, and face each other across the feed channel: column A at x = 1.5 um is mirrored so its pins face east,
 and column B at x = 27.6 um has its pins facing west. The channel is 17 um wide. The writer, the read addressing
 and the rotation need only about 130 um2 (under 2 um at 60% density), so the width is set by the 512 read-data
 wires of both columns that it carries to the rotation, for which 12 um is kept, plus a 2.5 um placement blockage
@@ -395,8 +396,9 @@ edge (M5).
 Signals use M2 to M7. A third of the M7 tracks (8 of every 24, as routing blockages 0.48 um wide every 1.536 um)
 is reserved for the chip's routes over the block.
 
-The power grid has M1 and M2 rails under every row, M5 straps every 10.75 um down to the rails, and an M8 and M9
-mesh every 21.5 um over the whole block. Each macro gets M5 straps every 1.536 um over its M4 supply pins. The
+The power grid has M1 and M2 rails under every row, M5 straps every 10.75 um down to the rails, M8 straps
+0.544 um wide every 7.17 um, and M9 straps 1.6 um wide every 21.5 um over the whole block. The M8 straps are
+narrow because each M5-to-M8 via stack is as tall as the M8 strap, and its M6 pad may be no taller than 0.64 um. Each macro gets M5 straps every 1.536 um over its M4 supply pins. The
 specification's static drop of 3% a rail is judged with 2 mW for each 64x64 macro and 5 mW for each 64x256 macro;
 the strap pitch lies well inside the 40 um that the drop allows.
 

@@ -459,9 +459,11 @@ def main():
     parser.add_argument("--lanes", type=int, help="expected lane count")
     parser.add_argument("--lane-regex", default=r"g_lane\[(\d+)\]")
     parser.add_argument("--choice-regex", default=r"\bloop_choice_q\b")
-    parser.add_argument("--sig-regex", default=r"\bloop_sig_q\b")
+    parser.add_argument("--sig-regex", default=r"\bloop_sig(_q)?\b")
     parser.add_argument("--history-regex", default=r"u_history\.history_q\b")
-    parser.add_argument("--stage-c-regex", default=r"\bcompare_\w+_q\b")
+    # synthesis may name a register after the lane output it drives: sel_valid, sel_pos and sel_strip0 are
+    # stage C's valid, position and strip registers
+    parser.add_argument("--stage-c-regex", default=r"\b(compare_\w+_q|sel_valid|sel_pos|sel_strip0)\b")
     parser.add_argument("--self-test", action="store_true",
                         help="check the netlist, then show that two damaged copies fail")
     options = parser.parse_args()
