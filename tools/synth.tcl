@@ -37,8 +37,7 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
         lappend parameters -parameter $parameter
     }
 }
-# array bits are named as the sign-off reader of the RTL names them, so that its register pairing finds them
-read_rtl -arrays bits -top $top {*}$parameters {*}$rtl_files
+read_rtl -top $top {*}$parameters {*}$rtl_files
 link_design $top
 
 # the wrapped ICG cells stay, also those that are always enabled
