@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run that decided something, in order. Setup and hold slack are at the slow (SS) corner with 5% derates and
-the specification's uncertainty; before the clock tree they use ideal clocks. Overflow counts global-route gcell
-edges over their real track capacity. Area is standard-cell area in um2 (macros, 4,985 um2, excluded).
+Every run that decided something, in order. Setup slack is at the slow (SS) corner with 5% derates and the
+specification's uncertainty, and hold slack is the worst over the corners, which after the clock tree is the fast
+(FF) one. Before the clock tree both use ideal clocks. Overflow counts global-route gcell edges over their real
+track capacity, and DRC counts the judged markers of the sign-off command's DRC in its sampled windows. Area is
+standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +40,23 @@ edges over their real track capacity. Area is standard-cell area in um2 (macros,
      - not run
      - 72,540
      - 10,334
+   * - `First whole sign-off <03_first_signoff.rst>`_
+     - 7e37267 (RTL 860db2b)
+     - GDS, whole sign-off
+     - +31.0
+     - 0
+     - +10.1
+     - 0
+     - 68
+     - 74,365
+     - 10,393
+   * - `Grid, naming and outline fixes <04_signoff_fixes.rst>`_
+     - 7dcd01a
+     - GDS, whole sign-off
+     - +43.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 74,698
+     - 10,448
