@@ -50,7 +50,7 @@ standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` hold
      - 68
      - 74,365
      - 10,393
-   * - `Grid, naming and outline fixes <04_signoff_fixes.rst>`_
+   * - `Grid, naming and outline fixes <04_signoff_fixes.rst>`_, bit naming
      - 7dcd01a
      - GDS, whole sign-off
      - +43.4
@@ -60,3 +60,13 @@ standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` hold
      - 0
      - 74,698
      - 10,448
+   * - `Grid, naming and outline fixes <04_signoff_fixes.rst>`_, last run
+     - 75ec272
+     - GDS, whole sign-off (OPEN)
+     - +38.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 75,158
+     - 10,481
