@@ -67,7 +67,7 @@ module kodiak_rdoq #(
   logic [7:0]               bank_write_enable;
   logic [47:0]              bank_write_addr;
   logic [511:0]             bank_write_data;
-  logic                     bank_read_enable;
+  logic [7:0]               bank_read_enable;
   logic [47:0]              bank_read_addr;
   logic [511:0]             bank_read_data;
 
@@ -166,6 +166,7 @@ module kodiak_rdoq #(
   rdoq_tables u_tables (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .request      (table_request),
     .write_index  (table_index),
     .write_data   (table_write_data),
@@ -206,11 +207,11 @@ module kodiak_rdoq #(
   generate
     for (genvar b = 0; b < 8; b++) begin : g_bank
       rdoq_res_bank u_bank (
-        .read_clk     (feed_clk),
-        .read_enable  (bank_read_enable),
+        .clk          (clk),
+        .test_enable  (scan_en),
+        .read_enable  (gate_enable & bank_read_enable[b]),
         .read_addr    (bank_read_addr[6*b +: 6]),
         .read_data    (bank_read_data[64*b +: 64]),
-        .write_clk    (clk),
         .write_enable (bank_write_enable[b]),
         .write_addr   (bank_write_addr[6*b +: 6]),
         .write_data   (bank_write_data[64*b +: 64])
@@ -386,23 +387,24 @@ module kodiak_rdoq #(
   );
 
   rdoq_level_collect #(
-    .LANES (LANES),
-    .TAG_W (TAG_W)
+    .LANES       (LANES),
+    .TAG_W       (TAG_W)
   ) u_level (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .pipe_en    (pipe_en),
-    .lane_valid (lane_valid),
-    .lane_diff  (lane_diff),
-    .lane_tag   (lane_tag),
-    .blk_start  (blk_start),
-    .blk_hdr    (blk_hdr),
-    .lvl_tvalid (lvl_tvalid),
-    .lvl_tready (lvl_tready),
-    .lvl_tdata  (lvl_tdata),
-    .lvl_tuser  (lvl_tuser),
-    .lvl_tlast  (lvl_tlast),
-    .stall_req  (level_stall)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .pipe_en     (pipe_en),
+    .lane_valid  (lane_valid),
+    .lane_diff   (lane_diff),
+    .lane_tag    (lane_tag),
+    .blk_start   (blk_start),
+    .blk_hdr     (blk_hdr),
+    .lvl_tvalid  (lvl_tvalid),
+    .lvl_tready  (lvl_tready),
+    .lvl_tdata   (lvl_tdata),
+    .lvl_tuser   (lvl_tuser),
+    .lvl_tlast   (lvl_tlast),
+    .stall_req   (level_stall)
   );
 
 endmodule

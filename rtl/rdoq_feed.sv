@@ -14,7 +14,7 @@ module rdoq_feed #(
   input  logic                  read_block_first,
   input  logic                  read_block_last,
 
-  output logic                  bank_read_enable,
+  output logic [7:0]            bank_read_enable,
   output logic [47:0]           bank_read_addr,
   input  logic [511:0]          bank_read_data,
 
@@ -76,7 +76,19 @@ module rdoq_feed #(
     end
   end
 
-  assign bank_read_enable = read_valid;
+  // Only the banks from which a lane takes a residual are read, LANES banks for a horizontal strip and
+  // LANES / 4 for a vertical one. The enables also gate the banks' read clocks.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] offset;
+      offset = b[2:0] - rotation;
+      if (vertical) begin
+        bank_read_enable[b] = read_valid & (32'(offset) < LANES / 4);
+      end else begin
+        bank_read_enable[b] = read_valid & (32'(offset) < LANES);
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin

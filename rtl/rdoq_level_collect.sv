@@ -4,6 +4,7 @@ module rdoq_level_collect #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     pipe_en,
   input  logic [LANES-1:0]         lane_valid,
   input  logic [LANES*16-1:0]      lane_diff,
@@ -362,7 +363,8 @@ module rdoq_level_collect #(
   end
 
   rdoq_level_bank u_bank0 (
-    .clk     (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .ce_in   (bank_read[0] | bank_write[0]),
     .we_in   (bank_write[0]),
     .addr_in (bank_addr[0]),
@@ -371,7 +373,8 @@ module rdoq_level_collect #(
   );
 
   rdoq_level_bank u_bank1 (
-    .clk     (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .ce_in   (bank_read[1] | bank_write[1]),
     .we_in   (bank_write[1]),
     .addr_in (bank_addr[1]),

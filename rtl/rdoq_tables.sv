@@ -1,6 +1,7 @@
 module rdoq_tables (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         request,
   input  logic [4:0]   write_index,
@@ -19,6 +20,7 @@ module rdoq_tables (
   logic        acknowledge_q;
   logic        core_reset_q;
   logic        write_now;
+  logic        entry_clk;
 
   // four-phase handshake, the entry is written as the acknowledge rises
   assign write_now = rst_n & request & ~acknowledge_q;
@@ -35,7 +37,15 @@ module rdoq_tables (
     core_reset_q <= ~rst_n;
   end
 
-  always_ff @(posedge clk) begin
+  // the entries are clocked only in the cycle of a table write, which is rare once the tables are loaded
+  rdoq_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int e = 0; e < 26; e++) begin
       if (write_now && write_index == 5'(e) && write_strobe[0]) begin
         entry_q[e][7:0] <= write_data[7:0];
