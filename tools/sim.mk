@@ -25,6 +25,10 @@ SIM_VERILATOR_BINARY = $(SIM_BUILD)/verilator/V$(SIM_TOP)
 POPPY ?= poppy
 POPPY_FLAGS = --top $(SIM_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
+# a gate-level run of a netlist with the kit's cell models, for scripts that fill in {files} and {top}
+GATE_SIMULATOR = $(POPPY) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+    --build-threads $(SIM_THREADS)
+
 # a run passes when its last line is BENCH PASS, not counting the lines starting with "- " that Verilator adds
 define sim_judge
 	@if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then echo "PASS $(2) ($$(cat $(1).seconds) s)"; \

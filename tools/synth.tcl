@@ -22,6 +22,9 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 # latches and set/reset flops have no scan twin either, and the weakest cells crowd the pins
 set_dont_use {*DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *SDF* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# the register clock gates that synthesis inserts: the test-enabled gate of the wrapper's size
+unset_dont_use ICGx2_ASAP7_75t_R
+
 # threshold mix: super-low threshold flops, clock gates and buffers are barred to keep SLVT under 35% of cells
 set_dont_use {*DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_SL *BUF*_ASAP7_75t_SL}
 
@@ -45,8 +48,17 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Register groups of 16 bits or more that share an enable get clock gates, at most 16 flip-flops behind each
+# gate. A gate's clock pin costs about as much as one or two flip-flops' clock pins and adds a branch that the
+# tree builder must balance. At a minimum of 8 bits a trial gave 156 gates for 1,786 bits, against 106 gates
+# for 1,608 bits at 16, so the 50 further gates would each stop fewer than four flip-flops on average. Units
+# that the RTL gates as a whole (the lanes, the feed, the table entries) get no gates inside. The inserted gates'
+# test enable is tied low here and joined to scan_en when the scan flip-flops are swapped in.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16 -not_behind_gates
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 write_netlist $out_dir/$top.v
 report_results > $out_dir/synth_results.txt

@@ -11,7 +11,8 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nl
     $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(KIT_LIB)/fakeregfile_64x64.lib $(KIT_LIB)/fakeram7_64x256.lib
 
-# synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES.., which also keeps its stages for the equivalence checker
+# synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES.., which also writes hints (with its stages) for the equivalence
+# checker
 SYNTH_COMMAND = $(SYNTHESIS) tools/synth.tcl
 
 # a layout step: one Tcl file of OpenROAD commands
@@ -30,7 +31,7 @@ rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
     -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
 python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then \
     golden_x=dont_care; fi; { \
     echo "input_paths:"; \
@@ -45,7 +46,8 @@ golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)
     echo "clock: [clk, lite_clk]"; \
     echo "constants: {scan_en: 0}"; \
     echo "control_rule: off"; \
-    echo "hints: [in/stages]"; \
+    echo "hints: [in/hints]"; \
+    echo "clock_gates: as_enables"; \
     echo "threads: 8"; \
     echo "budget_wall_s: 1800"; \
     echo "report_json: report.json"; \
