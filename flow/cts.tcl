@@ -11,25 +11,46 @@ detailed_placement
 # clock wires are estimated on M5, where the tree is routed, not at the platform's average
 set_wire_rc -clock -layer M5
 
-# the tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the registers, so
-# their clock pins are taken off before the tree is built and joined to the register tree afterwards
-set sram_clock_pins {}
+# the driver of a net, or ""
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each SRAM clock pin has a clock gate of its own, enabled in the cycles in which the port reads or writes.
+# An SRAM clock pin is 25 fF, which the RTL's gate drives in over 100 ps at the slow corner, so the gates
+# are made stronger, and each is placed at its pin before the tree is built.
+set sram_gates {}
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![string match *clk [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        set registers {}
-        foreach sink [$net getITerms] {
-            if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-                lappend registers [$sink getInst]
-            }
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
         }
-        lappend sram_clock_pins [list $iterm $registers]
-        $iterm disconnect
+        set gate [$driver getInst]
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            error "clock gate [$gate getName] drives more than its SRAM clock pin"
+        }
+        $gate swapMaster $sram_gate_master
+        lassign [centre [$iterm getBBox]] pin_x pin_y
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        lappend sram_gates [list $gate $iterm]
     }
 }
-puts "clock tree: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+detailed_placement
+puts "clock tree: [llength $sram_gates] SRAM clock gates at their pins"
 
 # trees for clk and lite_clk from LVT buffers; the tool settings bound skew, so that the builder does not spend
 # it on timing
@@ -40,42 +61,27 @@ if {[info exists ::env(TREE_BUILDER_OPTIONS)]} {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {*}$tree_options
 
-# each SRAM clock pin gets a buffer of its own beside it, a copy of the nearest leaf buffer among those of
-# the registers that shared its clock net before the tree, and fed from the same net; the SRAM is then
-# clocked as the registers are, and no leaf carries a long wire to a macro
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set index 0
-foreach entry $sram_clock_pins {
-    lassign $entry iterm registers
-    lassign [centre [$iterm getBBox]] pin_x pin_y
-    set nearest ""
-    set best 0
-    foreach register $registers {
-        foreach driver [[[$register findITerm CLK] getNet] getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [centre [[$driver getInst] getBBox]] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest [$driver getInst]
-                set best $distance
-            }
-        }
+# The tree builder clocks a gate like a register, and its SRAM pin would come one gate delay later. Each gate
+# is moved up to the net in front of its leaf buffer, so that the pin is clocked about when the registers of
+# that leaf are; a leaf buffer left without loads is removed.
+foreach entry $sram_gates {
+    lassign $entry gate iterm
+    set gate_clock [$gate findITerm CLK]
+    set leaf_net [$gate_clock getNet]
+    set leaf [[net_driver $leaf_net] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+        error "clock gate [$gate getName] is not behind a buffer of the tree"
     }
-    set feed [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s/%s behind %s, fed from %s, %.1f um from the leaf buffer" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$feed getName] \
-        [expr {double($best) / $dbu}]]
-    incr index
+    set feed [[$leaf findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $feed
+    puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] behind [$gate getName],\
+        fed from [$feed getName] ahead of leaf buffer [$leaf getName]"
+    if {[llength [$leaf_net getITerms]] == 1} {
+        puts "clock tree: leaf buffer [$leaf getName] removed"
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
 }
 detailed_placement
 

@@ -31,7 +31,7 @@ prefixes = [
     (re.compile(r"(u_axil|u_tables)\."), "control"),
     (re.compile(r"(u_engine|u_history)\."), "other"),
 ]
-clock_cell = re.compile(r"(clkbuf_|sram_clock_buffer_|lite_clk_delay)")
+clock_cell = re.compile(r"(clkbuf_|lite_clk_delay)")
 filler_master = re.compile(r"(DECAP|FILLER|TAPCELL)")
 pin_groups = [
     ("res_", "res_"),

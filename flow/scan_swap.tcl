@@ -31,6 +31,31 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped flip-flops, [llength $other] left: $other"
+
+# the clock gates that synthesis inserted have their test enable tied low; in shift every gate is held open
+# by scan_en, as the RTL's own gates are
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} {
+        error "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+}
+puts "scan swap: test enables of $joined inserted clock gates joined to scan_en"
 if {[llength $other]} {
     error "flip-flops without a scan twin: [lrange $other 0 9]"
 }
