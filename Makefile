@@ -291,6 +291,18 @@ views-check-fails: $(VIEWS)/$(TOP).lef $(VIEWS_CHECK)/reference_ss.tsv
 	    grep -q "^FAIL $$fault" $(REPORTS)/views_check_faulty.txt || { echo "not caught: $$fault"; exit 1; }; done
 	echo "views check rejects the faulty view"
 
+# worst slack into and out of the SRAMs, setup at the slow corner and hold at the fast one, on the views' parasitics
+.PHONY: sram-paths
+sram-paths: $(VIEWS)/$(TOP).lef
+	for process in SS FF; do \
+	    SRAM_PATHS_PROCESS=$$process SRAM_PATHS_DEF=$(FINAL_DEF) SRAM_PATHS_SPEF=$(VIEWS)/extracted.spef \
+	    SRAM_PATHS_SDC=constraints/func.sdc $(OPENROAD) -no_init -no_splash -threads 4 -exit flow/sram_paths.tcl \
+	        > $(FLOW_BUILD)/logs/sram_paths_$$process.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/sram_paths_$$process.log; exit 1; }; \
+	done
+	grep -h -E '^(SS max|FF min) ' $(FLOW_BUILD)/logs/sram_paths_SS.log $(FLOW_BUILD)/logs/sram_paths_FF.log \
+	    | tee $(REPORTS)/sram_paths.txt
+	test $$(wc -l < $(REPORTS)/sram_paths.txt) -eq 4
+
 # the layout checks of sign-off on the final DEF and GDS
 layout-check: $(FINAL_DEF) $(GDS)
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks,placement,macros,grid,routing \
@@ -303,7 +315,21 @@ include tools/checks.mk
 own-checks: check-loop check-vt check-scan xcheck
 
 # each own check must reject a bad input
-own-checks-fail: check-loop-self-test check-vt-self-test check-scan-self-test xcheck-bad
+own-checks-fail: check-loop-self-test check-vt-self-test check-scan-self-test xcheck-bad clock-gate-table-fails
+
+# the clock gates of the synthesized netlist, each with its share of open workload cycles from a gate-level run
+CLOCK_GATE_NETLIST ?= $(SYNTH_NETLIST)
+CLOCK_GATE_BUILD ?= build/clock_gates
+CLOCK_GATE_SCRIPT = python3 scripts/clock_gate_activity.py $(CLOCK_GATE_NETLIST) --work $(CLOCK_GATE_BUILD)
+
+.PHONY: clock-gate-table clock-gate-table-fails
+clock-gate-table: $(CLOCK_GATE_NETLIST)
+	$(CLOCK_GATE_SCRIPT) --simulator '$(GATE_SIMULATOR)' --plusargs '$(call sim_args,workload)' \
+	    --out doc/clock_gates.rst
+
+# the table generator must reject a gate whose clock drives nothing and a log without the counts
+clock-gate-table-fails: $(CLOCK_GATE_NETLIST)
+	$(CLOCK_GATE_SCRIPT) --self-test
 
 # continuous integration: the README's test command
 test: model-test function flow-ci own-checks own-checks-fail

@@ -54,3 +54,8 @@ built = "build/flow/views/kodiak_rdoq_ss.lib"
 [[rebuilt]]
 committed = "handoff/kodiak_rdoq_ff.lib"
 built = "build/flow/views/kodiak_rdoq_ff.lib"
+
+# release 1.1: power on the sustained workload at the typical corner, SRAM analysis power included
+[[goal]]
+figure = "power_mw"
+max = 70
