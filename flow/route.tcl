@@ -10,14 +10,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair on the global routes, then route the touched nets again; the scan enable tree is freed for the slew
-# repair as after the clock tree
+# Repair on the global routes, then route the touched nets again. The scan enable tree is freed for the slew
+# repair as after the clock tree. Sign-off's extraction read fast-corner hold up to 5.4 ps below the flow's
+# final figure on a scan input path, so hold is repaired to 18 ps here, to keep 12 ps at sign-off.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 18
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
