@@ -55,7 +55,8 @@ or the flow run that covers it.
      - ``rec_tready`` low holds the lanes' clock gates off, and a one-cycle ``rst_n`` never reaches the gated
        registers.
      - medium
-     - Every clock-gate enable includes its domain's reset, and each reset is at least two cycles wide.
+     - Every clock gate in front of registers with a reset opens while that reset is low (the registers behind
+       the gates that synthesis inserts have no reset), and each reset is at least two cycles wide.
      - ``core_reset``: a two-cycle core reset while ``rec_tready`` is low, then traffic that must match.
    * - R7
      - A table write lands while the last block's last lane still uses the tables.

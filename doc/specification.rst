@@ -40,8 +40,8 @@ timed as single-cycle ``clk`` paths. There is no synchronizer. A signal that the
 
 Both resets are active low and synchronous to their own clock: ``rst_n`` for ``clk`` and ``lite_rst_n`` for
 ``lite_clk``. A register is cleared at every edge of its clock at which its reset is sampled low. Each reset is
-held low for at least two cycles of its own clock. Every clock-gate enable includes its domain's reset, so a
-reset reaches gated registers while the engine is stalled.
+held low for at least two cycles of its own clock. Every clock gate in front of registers with a reset opens
+while that reset is low, so a reset reaches gated registers while the engine is stalled.
 
 ``rst_n`` alone
    clears the writer, the engine, the lanes, the level buffer state and every output queue. Blocks in flight are
@@ -410,21 +410,44 @@ strap pitch lies well inside the 40 um that the specification's static drop of 3
 
 The drop is judged by the sign-off command at the power of the sustained workload, at the typical corner. Each
 SRAM is charged the power of its typical Liberty view, which is almost all clock-pin power (1.345 pJ an edge, about
-2.3 mW a clock pin at 850 MHz), and the specification's analysis power is added to that: 2 mW for each 64x64 macro
-and 5 mW for each 64x256 macro. A 64x64 macro, with its two clock pins, therefore counts about 6.7 mW and a 64x256
-macro about 7.4 mW (both figures from the whole sign-off run of release 1.0). This is more
-than the specification's figures alone, so the drop is an upper estimate. It still rests on typical-only SRAM
-views.
+2.3 mW for a clock pin that toggles in every cycle at 850 MHz), and the specification's analysis power is added to
+that: 2 mW for each 64x64 macro and 5 mW for each 64x256 macro. Behind their clock gates a 64x64 macro counts about
+3.0 mW and a 64x256 macro about 5.6 mW (whole sign-off run of release 1.1). This is more than the specification's
+figures alone, so the drop is an upper estimate. It still rests on typical-only SRAM views.
 
 Clocking
 --------
 
-``clk`` enters at the south edge and ``lite_clk`` at the north edge. Each gets its own tree. The SRAM clock pins
-are taken off the clock nets before the tree is built and hung on the register tree afterwards, so that the
-macros are clocked with their registers. Clock wires are estimated on M5, and the tree uses BUFx4 to BUFx12f
-buffers. The lanes and the feed are clocked through one clock gate each, enabled by the engine's registered stall
-or the reset. After the tree the constraints are read again, so that the port budgets count from the built tree's
-mean arrival, and hold is repaired at the fast corner.
+``clk`` enters at the south edge and ``lite_clk`` at the north edge. Each gets its own tree. Clock wires are
+estimated on M5, and the tree uses BUFx4 to BUFx12f buffers. After the tree the constraints are read again, so
+that the port budgets count from the built tree's mean arrival, and hold is repaired at the fast corner.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every SRAM port has a clock gate of its own, enabled by the signal that the port samples, so a port that neither
+reads nor writes sees no clock edge and keeps its read data. A residual bank's write port is enabled by the
+writer's bank write enable. Its read port is enabled only in the cycles in which a lane takes a residual from
+that bank (four banks for a horizontal strip, one for a vertical one at four lanes), and only while the stall
+gate is open. A level bank is enabled by its chip enable. Each SRAM gate is sized up to ICGx8DC in layout,
+because the SRAM clock pin is 25 fF, and it is fed from the net ahead of the leaf buffer that the tree builder
+gave it, so that the SRAM pin is clocked about when the registers of that leaf are.
+
+The lanes and the feed with the line history are clocked through one gate each, enabled by the engine's
+registered stall or the reset, and the 416 table-entry flip-flops through one gate that opens only in the cycle
+of a table write. Synthesis adds a gate for every load enable that at least 16 register bits share, with at most
+16 flip-flops behind each, and none inside the units that the RTL gates whole. Smaller groups keep their enable
+multiplexer: a gate's clock pin costs about as much as one or two flip-flops' clock pins and adds a branch to the
+tree. An RTL gate in front of registers with a reset includes the reset in its enable. The registers behind the
+synthesized gates have no reset. ``scan_en`` is the test enable of
+every gate and holds it open in ``shift``.
+
+.. include:: clock_gates.rst
+
+The lanes, the feed and the gates on the stall enable are open in every cycle of the workload, because its sinks
+never stall the engine. The gates save power in the SRAMs, in the table entries and in the queues, headers and
+words that load once in several cycles. While the block is idle with no stall, the lanes and the feed are still
+clocked.
 
 The tree builder is given a skew target of 25 ps. It judges the target on its own estimate of the tree before
 detailed routing and hold repair, so the target steers the build and is not a limit of the finished layout.
@@ -438,8 +461,8 @@ arrival, and checks them against it. The clock check (``make clocks-check``) app
 * the mean latency of the ``lite_clk`` registers against that of the ``clk`` registers.
 
 It also holds the latest register latency to a quarter of the period (294 ps). In the whole sign-off run of
-release 1.0 the ``clk`` registers spread by 24.7 ps at the slow corner, and the port registers lay within 13.8 ps
-of their mean. The clock check of the same run found the ``clk`` registers' latency at most 254.5 ps, the SRAM
-clock pins at most 28.2 ps after the register mean (bank 7, slow corner) and the ``lite_clk`` registers' mean
-11.0 ps after that of ``clk``.
+release 1.1 the ``clk`` registers spread by 28.4 ps at the slow corner, and the port registers lay within 21.9 ps
+of their mean. The clock check of the same layout found the ``clk`` registers' latency at most 245.1 ps, the SRAM
+clock pins 3.0 to 12.0 ps before the register mean (slow corner) and the ``lite_clk`` registers' mean 15.3 ps
+after that of ``clk``.
 
