@@ -384,8 +384,8 @@ def check_scan(layout, lef, check):
                 seen.add(driver)
                 domains.add(clock_port(layout, lef, inputs.get((driver, "CLK")), drivers, inputs))
                 net = inputs.get((driver, "SI"))
-            elif re.match(r"(BUF|HB|INV)", master):
-                inverters += master.startswith("INV")
+            elif re.match(r"(BUF|HB|INV|CKINVDC)", master):
+                inverters += master.startswith(("INV", "CKINVDC"))
                 net = inputs.get((driver, "A"))
             else:
                 start = f"{unescape(driver)} ({master})"
