@@ -249,14 +249,67 @@ $(VIEWS)/$(TOP).lef: $(FINAL_DEF) $(call content,flow/views.tcl flow/abstract.tc
 	    FLOW_CORNERS=$$corner $(PLACE_ROUTE_COMMAND) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; done
 
-# the SPEF handed off is the one the views were timed with, extracted as sign-off extracts
+# the SPEF handed off is the one the views were timed with, extracted as sign-off extracts; the SDC of each
+# mode and corner has its port budgets resolved against the clock tree of that netlist and SPEF
+HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
+STA ?= sta
+HANDOFF_STA = $(STA) -no_init -no_splash -threads 4 -exit
+
 handoff: $(GDS) $(VIEWS)/$(TOP).lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
 	cp $(GDS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(FLOW_BUILD)/$(TOP).v $(HANDOFF)/
 	cp $(VIEWS)/extracted.spef $(HANDOFF)/$(TOP).spef
-	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	for case in $(HANDOFF_CASES); do \
+	    HANDOFF_ROLE=write HANDOFF_CORNER=$${case#*_} HANDOFF_MODE_SDC=constraints/$${case%_*}.sdc \
+	        HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v HANDOFF_SPEF=$(HANDOFF)/$(TOP).spef \
+	        HANDOFF_SDC=$(HANDOFF)/$(TOP)_$$case.sdc $(HANDOFF_STA) scripts/handoff_sdc.tcl \
+	        > $(FLOW_BUILD)/logs/handoff_sdc_$$case.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/logs/handoff_sdc_$$case.log; exit 1; }; done
 	ls -l $(HANDOFF)
+
+# each hand-off SDC in a timing session of its own against the project's SDC, on the hand-off netlist and SPEF
+.PHONY: handoff-sdc-check handoff-sdc-check-fails
+HANDOFF_SDC_CHECK := $(FLOW_BUILD)/handoff_sdc_check
+CHECK_HANDOFF_SDC = python3 scripts/check_handoff_sdc.py --work $(HANDOFF_SDC_CHECK) \
+    --netlist $(HANDOFF)/$(TOP).v --spef $(HANDOFF)/$(TOP).spef --sta "$(HANDOFF_STA)"
+case_mode = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_SDC_CHECK)/reference_%.tsv: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef \
+    $(call content,scripts/handoff_sdc.tcl $(MODE_SDC))
+	$(CHECK_HANDOFF_SDC) reference --mode $(call case_mode,$*) --corner $(call case_corner,$*) \
+	    --sdc constraints/$(call case_mode,$*).sdc
+
+handoff-sdc-check: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_SDC_CHECK)/reference_$(case).tsv)
+	mkdir -p $(REPORTS)
+	status=0; for case in $(HANDOFF_CASES); do \
+	    $(CHECK_HANDOFF_SDC) compare --mode $${case%_*} --corner $${case#*_} --sdc $(HANDOFF)/$(TOP)_$$case.sdc \
+	        > $(REPORTS)/handoff_sdc_check_$$case.txt || status=1; \
+	    cat $(REPORTS)/handoff_sdc_check_$$case.txt; done; exit $$status
+
+# the hand-off SDC check must reject an SDC with one port's budget 20 ps off and another port's left out, an
+# SDC that is missing, and a reference with a number it cannot read
+HANDOFF_SDC_FAULTY := $(HANDOFF_SDC_CHECK)/faulty
+handoff-sdc-check-fails: $(HANDOFF_SDC_CHECK)/reference_func_ss.tsv
+	mkdir -p $(REPORTS) $(HANDOFF_SDC_FAULTY)
+	python3 tests/cases/break_handoff_sdc.py $(HANDOFF)/$(TOP)_func_ss.sdc $(HANDOFF_SDC_FAULTY)/$(TOP)_func_ss.sdc
+	if $(CHECK_HANDOFF_SDC) compare --mode func --corner ss --sdc $(HANDOFF_SDC_FAULTY)/$(TOP)_func_ss.sdc \
+	    --label faulty > $(REPORTS)/handoff_sdc_check_faulty.txt; then echo "hand-off SDC check passed a faulty SDC"; \
+	    exit 1; fi
+	rm -f $(HANDOFF_SDC_FAULTY)/missing.sdc
+	if $(CHECK_HANDOFF_SDC) compare --mode func --corner ss --sdc $(HANDOFF_SDC_FAULTY)/missing.sdc \
+	    >> $(REPORTS)/handoff_sdc_check_faulty.txt; then echo "hand-off SDC check passed a missing SDC"; exit 1; fi
+	awk -F'\t' -v OFS='\t' '$$1 == "worst" { $$3 = "n/a" } 1' $(HANDOFF_SDC_CHECK)/reference_func_ss.tsv \
+	    > $(HANDOFF_SDC_FAULTY)/reference_func_ss.tsv
+	if $(CHECK_HANDOFF_SDC) compare --mode func --corner ss --sdc $(HANDOFF)/$(TOP)_func_ss.sdc \
+	    --reference $(HANDOFF_SDC_FAULTY)/reference_func_ss.tsv >> $(REPORTS)/handoff_sdc_check_faulty.txt; then \
+	    echo "hand-off SDC check passed an unreadable reference"; exit 1; fi
+	cat $(REPORTS)/handoff_sdc_check_faulty.txt
+	for fault in 'res_tlast setup slack .* ps apart' "cost_ready setup slack is timed with the project's constraints" \
+	    'missing file .*missing.sdc' "unparsed number 'n/a'"; do \
+	    grep -q "^FAIL func SS: $$fault" $(REPORTS)/handoff_sdc_check_faulty.txt \
+	        || { echo "not caught: $$fault"; exit 1; }; done
+	echo "hand-off SDC check rejects the faulty inputs"
 
 # the committed LEF and Liberty views in handoff/, refreshed from the build, and the pin map from that LEF
 .PHONY: handoff-views views-check views-check-fails
@@ -268,7 +321,6 @@ handoff-views: $(VIEWS)/$(TOP).lef
 
 # each Liberty view in an empty top against the flat block at its corner
 VIEWS_CHECK := $(FLOW_BUILD)/views_check
-STA ?= sta
 CHECK_VIEWS = python3 scripts/check_views.py compare --work $(VIEWS_CHECK) --netlist $(FLOW_BUILD)/$(TOP).v \
     --sta "$(STA) -no_init -no_splash -threads 4 -exit"
 
@@ -339,6 +391,6 @@ SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNT
 signoff: handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) floorplan-check clocks-check m7-check views-check || status=1; \
+	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check || status=1; \
 	$(MAKE) $(SIGNOFF_FINAL_CHECKS) own-checks || status=1; \
 	exit $$status

@@ -1,10 +1,21 @@
+set block [ord::get_db_block]
+
+# the floorplan places every port as a signal pin, so the ports that the SDC's clocks start from are marked
+# as clock pins here, in this session only, for the abstract to declare them so
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+        [$block findBTerm [get_full_name $source]] setSigType CLOCK
+    }
+}
+
 # the written abstract closes every layer in use over the whole die, M7 included, which would take the
 # reserved tracks from the chip, so only its signal pins are kept and the supply pins and obstructions are
 # written here
 set raw_lef $views/$top.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set tech [ord::get_db_tech]
@@ -102,3 +113,12 @@ foreach line [split [string trimright [read $in] "\n"] "\n"] {
 }
 close $in
 close $out
+
+set in [open $views/$top.lef]
+set written [read $in]
+close $in
+foreach port $clock_ports {
+    if {[string first "\n  PIN $port\n    DIRECTION INPUT ;\n    USE CLOCK ;\n" $written] < 0} {
+        error "views: the abstract does not give $port as a clock pin"
+    }
+}

@@ -77,7 +77,7 @@ def main():
 
     rows = defaultdict(list)
     for name, pin in pins.items():
-        if pin["use"] != "SIGNAL":
+        if pin["use"] in ("POWER", "GROUND"):
             continue
         for layer, box in pin["shapes"]:
             edge = edge_of(box, size)
