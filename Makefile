@@ -240,7 +240,7 @@ m7-check-fails: $(FINAL_DEF)
 
 # abstract and timing views, one corner a session
 views: $(VIEWS)/$(TOP).lef
-$(VIEWS)/$(TOP).lef: $(FINAL_DEF) $(call content,flow/views.tcl flow/abstract.tcl flow/extract_rc.tcl $(FLOW_SDC))
+$(VIEWS)/$(TOP).lef: $(FINAL_DEF) $(call content,flow/views.tcl flow/abstract.tcl flow/extract_rc.tcl flow/via_resistance.tcl $(FLOW_SDC))
 	mkdir -p $(VIEWS)
 	EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$(VIEWS)/extracted.spef $(OPENROAD) -no_init -no_splash -threads 4 -exit \
 	    flow/extract_rc.tcl > $(FLOW_BUILD)/logs/views_extract.log 2>&1 \
@@ -324,7 +324,7 @@ VIEWS_CHECK := $(FLOW_BUILD)/views_check
 CHECK_VIEWS = python3 scripts/check_views.py compare --work $(VIEWS_CHECK) --netlist $(FLOW_BUILD)/$(TOP).v \
     --sta "$(STA) -no_init -no_splash -threads 4 -exit"
 
-$(VIEWS_CHECK)/reference_%.tsv: $(FINAL_DEF) $(call content,scripts/port_timing.tcl constraints/func.sdc)
+$(VIEWS_CHECK)/reference_%.tsv: $(FINAL_DEF) $(call content,scripts/port_timing.tcl flow/via_resistance.tcl constraints/func.sdc)
 	python3 scripts/check_views.py reference --corner $* --work $(VIEWS_CHECK) --def $(FINAL_DEF) \
 	    --sdc constraints/func.sdc --openroad "$(OPENROAD) -no_init -no_splash -threads 4 -exit"
 

@@ -23,6 +23,7 @@ if {$role eq "flat"} {
     read_def $::env(VIEWS_DEF)
 
     # parasitics extracted afresh with the kit's rules, as sign-off extracts them
+    source [file dirname [info script]]/../flow/via_resistance.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(VIEWS_SPEF)
