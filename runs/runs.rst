@@ -100,3 +100,33 @@ standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` hold
      - 0
      - 75,499
      - 10,467
+   * - `Release 1.1: clock power <07_release_1_1.rst>`_, second layout
+     - 0c46246
+     - GDS, sign-off without bench checks
+     - +29.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 72,318
+     - 10,236
+   * - `Release 1.1: clock power <07_release_1_1.rst>`_, third layout
+     - f59f572
+     - GDS, sign-off without bench checks
+     - +29.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 73,144
+     - 10,297
+   * - `Release 1.1: clock power <07_release_1_1.rst>`_, whole run with ``--record``
+     - eb4fbfd
+     - GDS, whole sign-off (PASS)
+     - +29.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 73,144
+     - 10,297

@@ -28,9 +28,9 @@ def read_parts(run, analysis_mw):
                  f"the report {figures['macro_power_mw']:.3f} mW")
     parts = {
         "standard cells": figures["power_mw"] - figures["macro_power_mw"],
-        "clock network": figures["clock_power_mw"],
-        "sequential": figures["sequential_power_mw"],
-        "combinational": figures["combinational_power_mw"],
+        "of these, clock network": figures["clock_power_mw"],
+        "of these, sequential": figures["sequential_power_mw"],
+        "of these, combinational": figures["combinational_power_mw"],
     }
     for name, (power, count) in banks.items():
         parts[f"{SRAM_PARTS[name]} ({count} x {name}), Liberty"] = power
