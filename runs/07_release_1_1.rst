@@ -74,11 +74,32 @@ Hand-off
    higher in the plain session than in sign-off, for a cause not found, and in ``shift`` the plain timer leaves
    the registers behind the clock gates untimed.
 
+Release runs
+------------
+
+* Working tree of commit eb4fbfd with the records then uncommitted: ``signoff run --record -j 8``, about 20
+  minutes. SIGNOFF PASS with 29 checks, and ``runs/signoff.csv`` renewed.
+* Clean checkout of commit 78d53fe (tag ``v1.1``), empty ``build/`` and ``HOME``: ``make signoff`` at ``-j 8``,
+  47 minutes in all. It rebuilt a final DEF identical to that of the run above, and the sign-off command ended
+  SIGNOFF PASS with 30 checks, ``record`` among them. The floorplan, clock, M7, views and hand-off SDC checks and
+  the own checks (choice loop, threshold mix, scan shift of 16 chains, four-state reset) passed.
+* The same checkout: ``signoff run signoff/kodiak_rdoq.toml --release -j 8``, 20 minutes. SIGNOFF PASS under the
+  release bars, and the report gives ``release`` true.
+
+The verdict lines of all three are in ``signoff_release_1_1.txt``.
+
+::
+
+   PASS  power        4 of 4 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kodiak_rdoq: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Before and after
 ----------------
 
-Both columns are whole sign-off runs: release 1.0 from the clean checkout of f2f8628, release 1.1 from the third
-layout. Power is split by ``scripts/power_parts.py``.
+Both columns are whole sign-off runs from clean checkouts, of f2f8628 (release 1.0) and of 78d53fe (release 1.1),
+which gave the same figures as the third layout. Power is split by ``scripts/power_parts.py``.
 
 .. list-table::
    :header-rows: 1

@@ -130,3 +130,23 @@ standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` hold
      - 0
      - 73,144
      - 10,297
+   * - `Release 1.1: clock power <07_release_1_1.rst>`_, clean checkout
+     - 78d53fe (``v1.1``)
+     - GDS, whole sign-off (PASS)
+     - +29.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 73,144
+     - 10,297
+   * - `Release 1.1: clock power <07_release_1_1.rst>`_, release run
+     - 78d53fe (``v1.1``)
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +29.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 73,144
+     - 10,297
