@@ -79,6 +79,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
+      "constraints/clocks_850.sdc",
       "constraints/func.sdc"
     ]
   },

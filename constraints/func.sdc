@@ -1,11 +1,6 @@
 # times in ps, capacitance in fF
 
-# clocks
-create_clock -name clk -period 1176 [get_ports clk]
-
-# lite_clk is divided from the source of clk in the SoC, which aligns the rising edges at the block's pins,
-# so it is generated from clk here and paths between the two domains stay single-cycle clk paths
-create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 2 [get_ports lite_clk]
+# clocks: clk and lite_clk are the speed grade's, from constraints/clocks_GRADE.sdc, read ahead of this file
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
