@@ -132,12 +132,22 @@ keep_out [expr {$level_x - $pin_strip}] $core_lly $level_x [expr {$core_lly + $l
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $pin_strip -halo_width_y $halo
 
-# pins by edge
-set_io_pin_constraint -pin_names [get_ports res_*] -region left:*
-set_io_pin_constraint -pin_names [concat [get_ports lvl_*] [get_ports rec_*] [get_ports cost_*]] -region right:*
-set_io_pin_constraint -pin_names [concat [get_ports axil_*] [get_ports {lite_clk lite_rst_n}]] -region top:*
-set_io_pin_constraint -pin_names [concat [get_ports {clk rst_n}] [get_ports scan_*]] -region bottom:*
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.128
+# pins: the shapes of release 1.1, which placed them by edge (res_* west; lvl_*, rec_* and cost_* east; axil_*,
+# lite_clk and lite_rst_n north; clk, rst_n and scan_* south) on M6 and M5 at 0.128 um. Every grade keeps them,
+# so that either drops into the same place of the parent's floorplan.
+source [file dirname [info script]]/pins.tcl
+foreach pin $kept_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+}
+set unplaced [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]] ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced]} {
+    error "floorplan: no kept shape for the pins $unplaced"
+}
 
 # power grid
 source [file dirname [info script]]/pdn.tcl
