@@ -126,7 +126,12 @@ reports: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/report.tcl flow/pa
 	python3 flow/worst_paths.py $(REPORTS) > $(REPORTS)/worst_paths.txt
 	REPORT_STAGE=6_route_global $(PLACE_ROUTE_COMMAND) flow/path_groups.tcl > $(FLOW_BUILD)/logs/path_groups.log 2>&1 \
 	    || { tail -5 $(FLOW_BUILD)/logs/path_groups.log; exit 1; }
-	cat $(REPORTS)/*_summary.txt $(REPORTS)/6_route_global_path_groups.txt
+	python3 -c 'import re, sys; area = float(open(sys.argv[1]).read().split()[1]); \
+	    width, height = map(float, re.search(r"core ([\d.]+) x ([\d.]+) um", open(sys.argv[2]).read()).groups()); \
+	    print(f"starting utilization {100 * area / (width * height):.1f}% (synthesized cells and macros " \
+	        f"{area:.0f} um2 over a core of {width * height:.0f} um2)")' \
+	    $(SYNTH_DIR)/synth_area.txt $(FLOW_OUTLINE) > $(REPORTS)/starting_utilization.txt
+	cat $(REPORTS)/starting_utilization.txt $(REPORTS)/*_summary.txt $(REPORTS)/6_route_global_path_groups.txt
 
 picture: $(FLOW_BUILD)/6_route_global.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/6_route_global.def PICTURE_PNG=$(FLOW_BUILD)/layout.png \
@@ -176,7 +181,7 @@ flow-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 
 # clock tree, detailed route and the finished layout; from the tree on, hold is repaired at the fast corner too
 LATE_CORNERS := slow fast
-FINAL_STAGE ?= 8_route
+FINAL_STAGE ?= 9_eco
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_SPEF := $(FLOW_BUILD)/$(TOP).spef
@@ -194,15 +199,21 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/ct
 $(FLOW_BUILD)/8_route.odb: STAGE_SCRIPT = route.tcl
 $(FLOW_BUILD)/8_route.odb: export FLOW_CORNERS = $(LATE_CORNERS)
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb $(call content,flow/route.tcl)
+$(FLOW_BUILD)/8_route_extracted.spef: $(FLOW_BUILD)/8_route.odb $(call content,flow/extract_rc.tcl flow/via_resistance.tcl)
+	EXTRACT_DEF=$(FLOW_BUILD)/8_route.def EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	    flow/extract_rc.tcl > $(FLOW_BUILD)/logs/8_route_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/8_route_extract.log; exit 1; }
 $(FLOW_BUILD)/9_eco.odb: STAGE_SCRIPT = eco.tcl
 $(FLOW_BUILD)/9_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb $(call content,flow/eco.tcl)
+$(FLOW_BUILD)/9_eco.odb: export ECO_SPEF = $(FLOW_BUILD)/8_route_extracted.spef
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_extracted.spef $(call content,flow/eco.tcl)
 
 cts: $(FLOW_BUILD)/7_cts.odb
 detail-route: $(FLOW_BUILD)/8_route.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 
-# final DEF, database, netlists and parasitics of the stage that is handed off (FINAL_STAGE=9_eco after an ECO)
+# final DEF, database, netlists and parasitics of the stage that is handed off: the hold ECO on the routed layout
+# (FINAL_STAGE=8_route hands off the layout without it)
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(FLOW_BUILD)/$(FINAL_STAGE).odb $(call content,flow/finish.tcl)
 	FINISH_STAGE=$(FINAL_STAGE) FLOW_CORNERS="$(LATE_CORNERS)" $(PLACE_ROUTE_COMMAND) flow/finish.tcl \
@@ -408,6 +419,13 @@ sram-paths: $(VIEWS)/$(TOP).lef $(FLOW_SDC)
 	    | tee $(REPORTS)/sram_paths.txt
 	test $$(wc -l < $(REPORTS)/sram_paths.txt) -eq 4
 
+# worst setup slack at SS into each lane stage, on the views' parasitics
+.PHONY: stage-slack
+stage-slack: $(VIEWS)/$(TOP).lef $(FLOW_SDC) $(call content,flow/stage_slack.tcl)
+	STAGE_SLACK_SPEF=$(VIEWS)/extracted.spef $(PLACE_ROUTE_COMMAND) flow/stage_slack.tcl \
+	    > $(FLOW_BUILD)/logs/stage_slack.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/stage_slack.log; exit 1; }
+	cat $(REPORTS)/stage_slack.txt
+
 # the layout checks of sign-off on the final DEF and GDS
 layout-check: $(FINAL_DEF) $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing \
@@ -437,14 +455,19 @@ clock-gate-table: $(CLOCK_GATE_NETLIST)
 clock-gate-table-fails: $(CLOCK_GATE_NETLIST)
 	$(CLOCK_GATE_SCRIPT) --self-test
 
+# the 1 GHz grade in CI: its design description and bench, the flow's gates, equivalence and the choice loop
+.PHONY: test-grade-1000
+test-grade-1000:
+	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop
+
 # continuous integration: the README's test command
-test: model-test function flow-ci own-checks own-checks-fail
+test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails test-grade-1000
 
 # the whole sign-off: every result rebuilt from the sources, then the sign-off command and the own checks
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST)
 signoff: handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check || status=1; \
+	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check || status=1; \
 	$(MAKE) $(SIGNOFF_FINAL_CHECKS) own-checks || status=1; \
 	exit $$status

@@ -3,15 +3,10 @@ load_stage 8_route
 
 set block [ord::get_db_block]
 
-# timing on sign-off's own extraction where it is given, else on the flow's
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
-    }
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/8_route.spef
-    read_spef $build/8_route.spef
+# timing on the routed layout as sign-off extracts it (flow/extract_rc.tcl), with the kit's one set of rules
+# read for each corner
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -24,8 +19,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Hold is repaired on sign-off's parasitics to 16 ps, which leaves the margin of release 1.1 (12.4 ps at FF) after
+# the touched nets are routed again. At 1 GHz the routed layout read 9.8 ps at FF in sign-off, on scan inputs
+# that the flow had repaired to 18 ps on its estimates.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 16
 
 # only new and resized cells move in legalization
 set locked {}
