@@ -133,8 +133,10 @@ reports: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/report.tcl flow/pa
 	    $(SYNTH_DIR)/synth_area.txt $(FLOW_OUTLINE) > $(REPORTS)/starting_utilization.txt
 	cat $(REPORTS)/starting_utilization.txt $(REPORTS)/*_summary.txt $(REPORTS)/6_route_global_path_groups.txt
 
-picture: $(FLOW_BUILD)/6_route_global.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/6_route_global.def PICTURE_PNG=$(FLOW_BUILD)/layout.png \
+# the layout at global route, or the final one with PICTURE_STAGE=final
+PICTURE_STAGE ?= 6_route_global
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(FLOW_BUILD)/layout_$(PICTURE_STAGE).png \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 
 # gates of the flow: constraints that match, constrained endpoints, legal macros, joined supplies
