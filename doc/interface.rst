@@ -23,7 +23,7 @@ mean clock arrival at the registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` 
      - in
      - south
      -
-     - core clock, 1.176 ns
+     - core clock, 1.176 ns (850 MHz grade) or 1.000 ns (1 GHz grade)
    * - ``rst_n``
      - in
      - south

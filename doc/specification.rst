@@ -5,7 +5,9 @@ Kodiak-RDOQ is the transform-skip BDPCM rate-distortion quantizer of a screen-co
 residual blocks from 4x4 to 32x32 from the prediction stage, chooses a quantized level for every residual by
 rate-distortion cost, and sends three results: the levels as coded BDPCM differences to the entropy coder, the
 dequantized residuals to the reconstruction loop, and the total cost of each block. The block is one flat hard
-macro, ``kodiak_rdoq``, on ASAP7 at 850 MHz, and each of the four encoder cores of the SoC holds one instance.
+macro, ``kodiak_rdoq``, on ASAP7, and each of the four encoder cores of the SoC holds one instance. It comes in
+two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the same pins, so that
+either grade drops into the same place of the SoC's floorplan.
 
 This document fixes every rule that the RTL, the reference model in ``model/`` and the testbench share. The
 ports and registers are tabled in the interface description.
@@ -24,14 +26,20 @@ Clocks and resets
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, 850 MHz grade
+     - Period, 1 GHz grade
      - Domain
    * - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns
+     - 1.000 ns
      - everything except the AXI4-Lite slave
    * - ``lite_clk``
      - 2.352 ns, ``clk`` divided by 2 in the SoC
+     - 2.000 ns, ``clk`` divided by 2 in the SoC
      - the AXI4-Lite slave, ``CTRL`` and ``STATUS``
+
+The grades differ only in these periods. Cycle counts, port budgets in ps and every other figure of this document
+hold for both.
 
 The SoC divides ``lite_clk`` from the source of ``clk`` and aligns their rising edges at the block's pins, so
 every rising edge of ``lite_clk`` coincides with one of ``clk``. Paths between the domains are synchronous and are
@@ -351,6 +359,73 @@ write and reads for ``1024 / N`` cycles. The remaining 24 cycles cover the first
 
 A stage added during timing closure must be paid for elsewhere.
 
+Lane pipeline
+~~~~~~~~~~~~~
+
+Each lane has ten stages, one register each, which the latency table counts as Q, D, R, C, S and P. The same cut
+serves both grades. The slack is the worst setup slack at SS into the stage's registers in all four lanes, on the
+routed layout of release 1.2 with the views' parasitics (``make stage-slack``). The select stage's worst path
+comes from ``rst_n``. Its choice loop kept over 340 ps at 1 GHz in the trial at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registers
+     - Slack at 850 MHz
+     - Slack at 1 GHz
+   * - scale
+     - magnitude times the quantizer scale, in two halves
+     - 286
+     - +55.5 ps
+     - +40.4 ps
+   * - level
+     - rounded level and the error scale of level 0
+     - 242
+     - +55.2 ps
+     - +88.7 ps
+   * - dequant
+     - candidate reconstructions and the distortion of level 0
+     - 534
+     - +45.6 ps
+     - +40.8 ps
+   * - error
+     - scaled errors of the nonzero candidates and the difference classes
+     - 534
+     - +34.1 ps
+     - +35.7 ps
+   * - distortion
+     - squared errors and the rates without their table entry
+     - 910
+     - +41.7 ps
+     - +33.7 ps
+   * - sum
+     - candidate costs without the table entry, and their differences
+     - 1,714
+     - +45.9 ps
+     - +46.4 ps
+   * - compare
+     - winner of each previous choice and context
+     - 1,138
+     - +45.7 ps
+     - +49.2 ps
+   * - select
+     - the choice loop
+     - 239
+     - +166.0 ps
+     - +127.9 ps
+   * - decode
+     - decoder level loop and the chosen cost
+     - 283
+     - +36.1 ps
+     - +30.8 ps
+   * - output
+     - reconstruction and the cost accumulator
+     - 275
+     - +45.0 ps
+     - +34.5 ps
+
 The latency is measured without contention. At four lanes a source that offers a beat every cycle fills the two
 residual slots twice as fast as the engine reads them, so blocks then wait for a free slot. The testbench takes
 the block interval from such a stream and the latency from a stream whose 32x32 blocks start 256 cycles apart.
@@ -410,7 +485,7 @@ strap pitch lies well inside the 40 um that the specification's static drop of 3
 
 The drop is judged by the sign-off command at the power of the sustained workload, at the typical corner. Each
 SRAM is charged the power of its typical Liberty view, which is almost all clock-pin power (1.345 pJ an edge, about
-2.3 mW for a clock pin that toggles in every cycle at 850 MHz), and the specification's analysis power is added to
+2.3 mW for a clock pin that toggles in every cycle at 850 MHz and 2.7 mW at 1 GHz), and the specification's analysis power is added to
 that: 2 mW for each 64x64 macro and 5 mW for each 64x256 macro. Behind their clock gates a 64x64 macro counts about
 3.0 mW and a 64x256 macro about 5.6 mW (whole sign-off run of release 1.1). This is more than the specification's
 figures alone, so the drop is an upper estimate. It still rests on typical-only SRAM views.
@@ -452,17 +527,19 @@ clocked.
 The tree builder is given a skew target of 25 ps. It judges the target on its own estimate of the tree before
 detailed routing and hold repair, so the target steers the build and is not a limit of the finished layout.
 
-The routed layout is held to 5% of the ``clk`` period, 58.8 ps, at every corner with extracted parasitics. The
-sign-off command allows the registers at the ports of an ASAP7 block this share of the period around their mean
-arrival, and checks them against it. The clock check (``make clocks-check``) applies the same bound to:
+The routed layout is held to 5% of the ``clk`` period, 58.8 ps at 850 MHz and 50.0 ps at 1 GHz, at every corner
+with extracted parasitics. The sign-off command allows the registers at the ports of an ASAP7 block this share of
+the period around their mean arrival, and checks them against it. The clock check (``make clocks-check``) applies
+the same bound to:
 
 * the spread of the register clock latencies of each clock,
 * each SRAM clock pin against the mean latency of its clock's registers,
 * the mean latency of the ``lite_clk`` registers against that of the ``clk`` registers.
 
-It also holds the latest register latency to a quarter of the period (294 ps). In the whole sign-off run of
-release 1.1 the ``clk`` registers spread by 28.4 ps at the slow corner, and the port registers lay within 21.9 ps
-of their mean. The clock check of the same layout found the ``clk`` registers' latency at most 245.1 ps, the SRAM
-clock pins 3.0 to 12.0 ps before the register mean (slow corner) and the ``lite_clk`` registers' mean 15.3 ps
-after that of ``clk``.
+It also holds the latest register latency to a quarter of the period (294 ps and 250 ps). In the whole sign-off
+runs of release 1.2 the ``clk`` registers spread by 20.6 ps (850 MHz) and 20.0 ps (1 GHz) at the slow corner, and
+the port registers lay within 12.7 ps and 13.3 ps of their mean. The clock check of the same layouts found the
+``clk`` registers' latency at most 262.1 ps and 242.3 ps, the SRAM clock pins from 13.0 ps before to 0.2 ps after
+the register mean (850 MHz) and from 16.0 ps to 0.6 ps before it (1 GHz) at both corners, and the ``lite_clk``
+registers' mean 31.6 ps and 6.1 ps after that of ``clk`` at the slow corner.
 

@@ -5,7 +5,8 @@ Every run that decided something, in order. Setup slack is at the slow (SS) corn
 specification's uncertainty, and hold slack is the worst over the corners, which after the clock tree is the fast
 (FF) one. Before the clock tree both use ideal clocks. Overflow counts global-route gcell edges over their real
 track capacity, and DRC counts the judged markers of the sign-off command's DRC in its sampled windows. Area is
-standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures.
+standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures of
+each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,43 @@ standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` hold
      - 0
      - 73,144
      - 10,297
+   * - `1 GHz grade: trial at global route <08_trial_1ghz.rst>`_, 1 GHz
+     - 7990133
+     - global route
+     - +23.0
+     - 0
+     - -8.4
+     - 0
+     - not run
+     - 72,161
+     - 10,177
+   * - `Release 1.2: two speed grades <09_release_1_2.rst>`_, first 1 GHz layout
+     - 7990133
+     - GDS, whole sign-off (only ``record`` failed)
+     - +31.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 77,419
+     - 10,706
+   * - `Release 1.2: two speed grades <09_release_1_2.rst>`_, 850 MHz with the hold ECO, ``--record``
+     - 81ab1fd with the ECO of 9875f8a
+     - GDS, whole sign-off (PASS)
+     - +34.1
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 74,563
+     - 10,404
+   * - `Release 1.2: two speed grades <09_release_1_2.rst>`_, 1 GHz with the hold ECO, ``--record``
+     - 81ab1fd with the ECO of 9875f8a
+     - GDS, whole sign-off (PASS)
+     - +31.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 78,600
+     - 10,803
