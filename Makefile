@@ -115,6 +115,11 @@ $(FLOW_BUILD)/5_place_detail.odb: $(FLOW_BUILD)/4_scan_stitch.odb $(call content
 $(FLOW_BUILD)/6_route_global.odb: STAGE_SCRIPT = global_route.tcl
 $(FLOW_BUILD)/6_route_global.odb: $(FLOW_BUILD)/5_place_detail.odb $(call content,flow/global_route.tcl)
 
+# Up to global route the stages time the slow corner alone. A later stage's target passes its corners on to the
+# stages it needs, so these are set here, or a clean build would place with both corners and an incremental one not.
+PLACE_STAGES := 1_floorplan 2_scan_swap 3_place_global 4_scan_stitch 5_place_detail 6_route_global
+$(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(PLACE_STAGES))): export FLOW_CORNERS = slow
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/5_place_detail.odb
 route: $(FLOW_BUILD)/6_route_global.odb
