@@ -485,10 +485,11 @@ strap pitch lies well inside the 40 um that the specification's static drop of 3
 
 The drop is judged by the sign-off command at the power of the sustained workload, at the typical corner. Each
 SRAM is charged the power of its typical Liberty view, which is almost all clock-pin power (1.345 pJ an edge, about
-2.3 mW for a clock pin that toggles in every cycle at 850 MHz and 2.7 mW at 1 GHz), and the specification's analysis power is added to
-that: 2 mW for each 64x64 macro and 5 mW for each 64x256 macro. Behind their clock gates a 64x64 macro counts about
-3.0 mW and a 64x256 macro about 5.6 mW (whole sign-off run of release 1.1). This is more than the specification's
-figures alone, so the drop is an upper estimate. It still rests on typical-only SRAM views.
+2.3 mW for a clock pin that toggles in every cycle at 850 MHz and 2.7 mW at 1 GHz), and the specification's
+analysis power is added to that: 2 mW for each 64x64 macro and 5 mW for each 64x256 macro. Behind their clock gates
+a 64x64 macro counts about 3.0 mW and a 64x256 macro about 5.6 mW at 850 MHz, and 3.1 mW and 5.7 mW at 1 GHz
+(whole sign-off runs of release 1.2). This is more than the specification's figures alone, so the drop is an upper
+estimate. It still rests on typical-only SRAM views.
 
 Clocking
 --------

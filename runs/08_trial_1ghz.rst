@@ -2,7 +2,7 @@
 ==================================
 
 The RTL of release 1.1, unchanged, went through the flow with ``clk`` at 1.000 ns and ``lite_clk`` at 2.000 ns
-(``make GRADE=1000 reports``, commit 5268443): synthesis at the slow corner with every threshold flavour, the
+(``make GRADE=1000 reports``, commits 5268443 and 7990133): synthesis at the slow corner with every threshold flavour, the
 floorplan, outline and M7 reserve of release 1.1, the scan swap and stitch, clock gates, timing repair with the
 SDC's 5% derates and 35 ps setup uncertainty, and global route. Clocks are ideal up to this point, as in the first
 trial of the block.
@@ -12,7 +12,7 @@ Pins
    follows the netlist's connections. The floorplan now makes every signal pin from ``flow/pins.tcl``, which
    ``scripts/pin_placement.py`` writes from the floorplan of release 1.1, and the footprint check compares the
    grades' views (commit 7990133). The 850 MHz floorplan built so is identical to release 1.1's. The figures
-   below are from the run with the kept pins. The first run gave +23.1 ps at global route, 71,872 cells and 11.7%
+   below are from the runs of both grades with the kept pins. The first run gave +23.1 ps at global route, 71,872 cells and 11.7%
    SLVT, close to these.
 
 .. list-table::

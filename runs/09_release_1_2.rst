@@ -31,6 +31,14 @@ Hold ECO
    With the kept pins the 850 MHz floorplan is identical to release 1.1's, but the pins made from the list change
    the placement from there on, so the 850 MHz layout of release 1.2 is a new one and was signed off again.
 
+Clean build
+   The first clean-checkout build of the 850 MHz grade (commit 29adee9) reproduced release 1.1's routed layout
+   bit for bit, not the layout signed off here. The clock tree's target exported both corners, and GNU make
+   passed them on to the stages that the tree needed, so a clean build placed with both corners while the
+   incremental build (``make reports``, then ``make handoff``) placed with the slow corner alone, as
+   ``flow/setup.tcl`` intends. The stages up to global route now set the slow corner themselves (commit 01bee6e),
+   and a clean checkout then rebuilt the 850 MHz final DEF identical to the working build's.
+
 Both grades
    Whole sign-off runs with ``--record`` of the working tree on commit 81ab1fd, with the ECO stage of commit
    9875f8a uncommitted, about 14 minutes each at ``-j 8``. Power is split by ``scripts/power_parts.py``, starting
