@@ -39,12 +39,14 @@ sim: sim-verilator
 include tools/tools.mk
 
 TOP := kodiak_rdoq
-DESIGN_JSON ?= design$(GRADE_SUFFIX).json
+DESIGN_JSON := design$(GRADE_SUFFIX).json
 # the grade's core clock period in ps, from its design description
 CLK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * [c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]))' $(DESIGN_JSON))
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-FLOW_BUILD ?= build/flow$(GRADE_SUFFIX)
+# the grade's own build folder; FLOW_BUILD is exported to the layout scripts, so a make called from another grade's
+# make would take that grade's folder from the environment if this were a default
+FLOW_BUILD := build/flow$(GRADE_SUFFIX)
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_OUTLINE ?= flow/outline.tcl
@@ -194,7 +196,7 @@ FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_SPEF := $(FLOW_BUILD)/$(TOP).spef
 GDS := $(FLOW_BUILD)/$(TOP).gds
 VIEWS := $(FLOW_BUILD)/views
-HANDOFF ?= build/handoff$(GRADE_SUFFIX)
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 KLAYOUT ?= klayout
 
 .PHONY: cts detail-route eco finish gds final-reports clocks-check clocks-check-fails m7-check m7-check-fails \
