@@ -520,6 +520,8 @@ every gate and holds it open in ``shift``.
 
 .. include:: clock_gates.rst
 
+The table comes from the 850 MHz grade's netlist. The synthesis of the 1 GHz grade also gives 130 clock gates.
+
 The lanes, the feed and the gates on the stall enable are open in every cycle of the workload, because its sinks
 never stall the engine. The gates save power in the SRAMs, in the table entries and in the queues, headers and
 words that load once in several cycles. While the block is idle with no stall, the lanes and the feed are still

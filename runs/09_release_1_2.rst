@@ -28,16 +28,17 @@ Hold ECO
    from +13.4 ps to +17.3 ps.
 
 850 MHz layout
-   With the kept pins the 850 MHz floorplan is identical to release 1.1's, but the pins made from the list change
-   the placement from there on, so the 850 MHz layout of release 1.2 is a new one and was signed off again.
+   With the kept pins the 850 MHz floorplan is identical to release 1.1's. Its placement stages, built
+   incrementally, timed the slow corner alone, where release 1.1's clean build had placed with both corners (see
+   *Clean build* below), so the 850 MHz layout of release 1.2 is a new one and was signed off again.
 
 Clean build
    The first clean-checkout build of the 850 MHz grade (commit 29adee9) reproduced release 1.1's routed layout
    bit for bit, not the layout signed off here. The clock tree's target exported both corners, and GNU make
    passed them on to the stages that the tree needed, so a clean build placed with both corners while the
    incremental build (``make reports``, then ``make handoff``) placed with the slow corner alone, as
-   ``flow/setup.tcl`` intends. The stages up to global route now set the slow corner themselves (commit 01bee6e),
-   and a clean checkout then rebuilt the 850 MHz final DEF identical to the working build's.
+   ``flow/setup.tcl`` intends. The stages up to global route now set the slow corner themselves (commit
+   01bee6e), and a clean checkout then rebuilt the 850 MHz final DEF identical to the working build's.
 
 Both grades
    Whole sign-off runs with ``--record`` of the working tree on commit 81ab1fd, with the ECO stage of commit
@@ -127,3 +128,35 @@ Other checks
    At both grades the floorplan, clock, M7, views, hand-off SDC and footprint checks passed, and so did the choice
    loop, threshold mix, scan shift of the 16 chains and the four-state reset run. The hand-off SDC check read the
    plain timing session of the hand-off set equal to the project's SDC within 0.001 ps at every mode and corner.
+
+Release runs
+------------
+
+* Working tree on commit 81ab1fd with the ECO stage of 9875f8a: ``signoff run --record -j 8`` for each grade,
+  about 14 minutes each. SIGNOFF PASS with 29 checks for each, and ``runs/signoff.csv`` renewed.
+* Clean checkout of commit 4a339f5 (tag ``v1.2``), empty ``build/`` and ``HOME``: ``make signoff`` at ``-j 8``,
+  32 minutes. It rebuilt a final DEF identical to that of the 850 MHz run above, and the sign-off command ended
+  SIGNOFF PASS with 30 checks, ``record`` among them. The floorplan, clock, M7, views, hand-off SDC and footprint
+  checks and the own checks (choice loop, threshold mix, scan shift of 16 chains, four-state reset) passed. ``signoff
+  run signoff/kodiak_rdoq.toml --release -j 8`` on the same checkout, 13 minutes: SIGNOFF PASS under the release
+  bars, and the report gives ``release`` true.
+* The same checkout: ``make GRADE=1000 signoff``, 32 minutes. It rebuilt a final DEF identical to that of the
+  1 GHz run above, and the sign-off command ended SIGNOFF PASS with 30 checks, ``record`` among them, with every
+  own check passing as at 850 MHz. ``signoff run signoff/kodiak_rdoq_1000.toml --release -j 8``, 13 minutes:
+  SIGNOFF PASS under the release bars, and the report gives ``release`` true.
+* The same checkout: ``make footprint-check-layouts`` on the two grades' final layouts: no difference in the
+  1,200 items compared.
+
+Commit 6aeffed then fixed the build folder of the 1 GHz make that ``make test`` calls, which had taken the
+850 MHz folder from the environment. Direct calls, as these runs made them, were not affected, and CI on that
+commit passed in 701 s.
+
+The verdict lines of these runs are in ``signoff_release_1_2.txt``.
+
+::
+
+   PASS  goals        4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kodiak_rdoq: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kodiak_rdoq_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+

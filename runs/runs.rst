@@ -191,3 +191,23 @@ each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
      - 0
      - 78,600
      - 10,803
+   * - `Release 1.2: two speed grades <09_release_1_2.rst>`_, clean checkout and release run, 850 MHz
+     - 4a339f5 (``v1.2``)
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +34.1
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 74,563
+     - 10,404
+   * - `Release 1.2: two speed grades <09_release_1_2.rst>`_, clean checkout and release run, 1 GHz
+     - 4a339f5 (``v1.2``)
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +31.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 78,600
+     - 10,803
