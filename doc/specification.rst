@@ -491,6 +491,81 @@ a 64x64 macro counts about 3.0 mW and a 64x256 macro about 5.6 mW at 850 MHz, an
 (whole sign-off runs of release 1.2). This is more than the specification's figures alone, so the drop is an upper
 estimate. It still rests on typical-only SRAM views.
 
+Spare cells
+-----------
+
+The layout of each grade holds spare cells, so that a functional fix found after the chip's base layers are made
+can be done by a metal-only ECO: the spares are wired into the change on the metal and via layers, and no cell is
+added, moved or removed, and the clock tree is not touched. The plan below is written for a change of a few
+flip-flops and a few dozen gates anywhere in the block, in either clock domain, with the buffers that its timing
+repair may need. The spares carry no function and are not counted in the block's cell estimate.
+
+Grid. The spares stand in clusters on a regular grid over the standard-cell area, 9 columns 21.6 um (400 sites)
+apart and 7 rows 18.9 um (70 rows) apart. The first column lies at x = 19.1 um, the middle of the feed channel
+between the bank columns, so that the writer and the feed have a column of their own, and the first row at
+y = 10.5 um. A grid point that falls inside a macro has no cluster: the four points on each level bank. That
+leaves 55 clusters. Every point of the standard-cell area then lies within about 11 um in x and 9.5 um in y of a
+grid point, about 20 um of route: every unit has spares within a short route, the lanes in the middle of the die,
+the register slave and tables, the writer and feed in the channel, the level collector and the outputs between the
+level banks. Each cluster is placed at the legal site nearest its grid point in two abutting rows, out of the
+macros' halos and out of the placement blockage strips in front of the SRAM pins, at most 6 um from the point. A
+cluster's place depends only on the floorplan (rows, taps, macros and blockages), not on the placement of the
+logic, so both grades have their clusters in the same places. The spare cells are fixed where they are placed.
+
+Mix. Each cluster holds 22 cells: the gates that an ECO needs, two flip-flops and its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells in a cluster
+     - Inputs tied
+   * - inverters
+     - 2 INVx1, 1 INVx2
+     - low
+   * - NAND2 and NOR2
+     - 2 NAND2x1, 2 NOR2x1
+     - NAND high, NOR low
+   * - AOI and OAI
+     - 1 AOI21x1, 1 OAI21x1, 1 AOI22x1, 1 OAI22x1
+     - AOI low, OAI high
+   * - AND and OR
+     - 1 AND2x2, 1 OR2x2
+     - AND high, OR low
+   * - XOR
+     - 1 XOR2x1, 1 XNOR2x1
+     - low
+   * - multiplexing
+     - 1 AO22x1 (a 2:1 multiplexer with one of the inverters on its select; the kit has no MUX2 cell)
+     - low
+   * - buffers
+     - 1 BUFx2, 1 BUFx4
+     - low
+   * - flip-flops
+     - 2 SDFHx1 on ``clk``; the two clusters of the top row nearest the ``lite_clk`` pin have 2 more on ``lite_clk``
+     - D low
+   * - tie cells
+     - 1 TIEHIx1, 1 TIELOx1
+     - (drive the cluster's tied inputs)
+
+Every spare input is tied to its cluster's tie cells, so that no input floats and every output is constant; both
+tie cells are in use, and an ECO can take either level for a constant input of its new logic. Spare outputs are
+left unconnected, except that each spare flip-flop's output drives the next scan input of its chain. The cells
+are all of the regular threshold voltage (RVT): it has the lowest leakage of the three flavours for cells that
+may stand idle for the life of the chip, it is the flavour of about two thirds of the block's logic and nearly all
+of its flip-flops, so a spare patched into a path has the delay of the logic it replaces, and a metal-only change
+could not change a cell's flavour later. All the sizes are ones that synthesis and repair may use.
+
+Flip-flops. The spare flip-flops are scan flip-flops like every other. Those on ``clk`` hang on the ungated root
+of its tree, and the tree builder clocks them with the rest. The ``lite_clk`` domain is the register slave alone,
+at the north edge, so its four spares sit in the two clusters next to it and hang on the ``lite_clk`` tree. All
+are stitched on the scan chains of their clock by place, before the chains are built, so an ECO that uses one
+connects its D and its output and touches neither the clock tree nor the order of the chains. Their D input is
+tied low, and with ``scan_en`` low they hold 0.
+
+Size. 55 clusters of 22 cells and 4 more flip-flops make 1,214 spare cells and about 148 um2, about 1.4% of the
+standard-cell area of either grade.
+
 Clocking
 --------
 
