@@ -80,8 +80,7 @@ STAMPS := build/stamps
 content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $* > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -110,8 +109,10 @@ $(FLOW_BUILD)/2_scan_swap.odb: STAGE_SCRIPT = scan_swap.tcl
 $(FLOW_BUILD)/2_scan_swap.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,flow/scan_swap.tcl)
 $(FLOW_BUILD)/3_place_global.odb: STAGE_SCRIPT = place.tcl
 $(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/2_scan_swap.odb $(call content,flow/place.tcl)
+$(FLOW_BUILD)/3_spares.odb: STAGE_SCRIPT = spares.tcl
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_place_global.odb $(call content,flow/spares.tcl flow/spare_plan.tcl)
 $(FLOW_BUILD)/4_scan_stitch.odb: STAGE_SCRIPT = scan_stitch.tcl
-$(FLOW_BUILD)/4_scan_stitch.odb: $(FLOW_BUILD)/3_place_global.odb $(call content,flow/scan_stitch.tcl)
+$(FLOW_BUILD)/4_scan_stitch.odb: $(FLOW_BUILD)/3_spares.odb $(call content,flow/scan_stitch.tcl)
 $(FLOW_BUILD)/5_place_detail.odb: STAGE_SCRIPT = detail_place.tcl
 $(FLOW_BUILD)/5_place_detail.odb: $(FLOW_BUILD)/4_scan_stitch.odb $(call content,flow/detail_place.tcl)
 $(FLOW_BUILD)/6_route_global.odb: STAGE_SCRIPT = global_route.tcl
@@ -119,7 +120,7 @@ $(FLOW_BUILD)/6_route_global.odb: $(FLOW_BUILD)/5_place_detail.odb $(call conten
 
 # Up to global route the stages time the slow corner alone. A later stage's target passes its corners on to the
 # stages it needs, so these are set here, or a clean build would place with both corners and an incremental one not.
-PLACE_STAGES := 1_floorplan 2_scan_swap 3_place_global 4_scan_stitch 5_place_detail 6_route_global
+PLACE_STAGES := 1_floorplan 2_scan_swap 3_place_global 3_spares 4_scan_stitch 5_place_detail 6_route_global
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(PLACE_STAGES))): export FLOW_CORNERS = slow
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -416,6 +417,32 @@ footprint-check-fails:
 	grep -q '^FAIL LEF pin res_tvalid moved' $(FOOTPRINT_FAULTY)/moved_pin.txt || { echo "not caught: moved pin"; exit 1; }
 	echo "footprint check rejects the moved pin"
 
+# spare cells (specification, section "Spare cells"): the plan's clusters in the final layout and netlist, each
+# spare flip-flop on a tree buffer; spare-check-placed reads the placed layout, before the tree, as CI builds it
+.PHONY: spare-check spare-check-placed spare-check-fails
+SPARE_CHECK = python3 scripts/check_spares.py
+spare-check: $(FINAL_DEF) $(call content,flow/spare_plan.tcl scripts/check_spares.py)
+	mkdir -p $(REPORTS)
+	$(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree > $(REPORTS)/spare_check.txt \
+	    || { cat $(REPORTS)/spare_check.txt; exit 1; }
+	cat $(REPORTS)/spare_check.txt
+
+spare-check-placed: $(FLOW_BUILD)/5_place_detail.odb $(call content,flow/spare_plan.tcl scripts/check_spares.py)
+	mkdir -p $(REPORTS)
+	$(SPARE_CHECK) $(FLOW_BUILD)/5_place_detail.def $(FLOW_BUILD)/5_place_detail.v > $(REPORTS)/spare_check_placed.txt \
+	    || { cat $(REPORTS)/spare_check_placed.txt; exit 1; }
+	cat $(REPORTS)/spare_check_placed.txt
+
+# the spare-cell check must reject a layout with an untied spare input and a missing cluster
+spare-check-fails: $(FLOW_BUILD)/5_place_detail.odb
+	mkdir -p $(REPORTS)
+	python3 tests/cases/break_spares.py $(FLOW_BUILD)/5_place_detail.def $(FLOW_BUILD)/faulty_spares.def
+	if $(SPARE_CHECK) $(FLOW_BUILD)/faulty_spares.def $(FLOW_BUILD)/5_place_detail.v \
+	    > $(REPORTS)/spare_check_faulty.txt; then echo "spare-cell check passed a faulty layout"; exit 1; fi
+	for fault in 'cluster spare_r2c4 missing' 'input spare_r3c4_nand2x1_0/A floats'; do \
+	    grep -q "^FAIL: .*$$fault" $(REPORTS)/spare_check_faulty.txt || { echo "not caught: $$fault"; exit 1; }; done
+	echo "spare-cell check rejects the faulty layout"
+
 # worst slack into and out of the SRAMs, setup at the slow corner and hold at the fast one, on the views' parasitics
 .PHONY: sram-paths
 sram-paths: $(VIEWS)/$(TOP).lef $(FLOW_SDC)
@@ -464,19 +491,38 @@ clock-gate-table: $(CLOCK_GATE_NETLIST)
 clock-gate-table-fails: $(CLOCK_GATE_NETLIST)
 	$(CLOCK_GATE_SCRIPT) --self-test
 
-# the 1 GHz grade in CI: its design description and bench, the flow's gates, equivalence and the choice loop
+# a released layout rebuilt from its commit, once the RTL or the flow has moved on: the commit's files are taken
+# from git into build/release/COMMIT, which gets a build folder of its own, and the layout of GRADE is built there
+# to its final stage (build/release/COMMIT/build/flow/final.odb, or flow_1000 for the 1 GHz grade). The flow
+# rebuilds a commit's layout bit for bit, so the result is the released layout; RELEASE_DEF, when given, is
+# compared with it.
+.PHONY: release-layout
+RELEASE_COMMIT ?=
+RELEASE_DIR = build/release/$(RELEASE_COMMIT)
+release-layout:
+	test -n "$(RELEASE_COMMIT)" || { echo "give RELEASE_COMMIT, the commit of a release"; exit 1; }
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/build
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
+	env -u FLOW_BUILD -u FLOW_OUTLINE -u FLOW_SDC -u FLOW_NETLIST $(MAKE) -C $(RELEASE_DIR) GRADE=$(GRADE) finish
+	if [ -n "$(RELEASE_DEF)" ]; then cmp $(RELEASE_DIR)/build/flow$(GRADE_SUFFIX)/final.def $(RELEASE_DEF) \
+	    && echo "the rebuilt final DEF equals $(RELEASE_DEF)"; fi
+
+# the 1 GHz grade in CI: its design description and bench, the flow's gates, equivalence, the choice loop and the
+# spare cells of its placed layout
 .PHONY: test-grade-1000
 test-grade-1000:
-	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop
+	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop spare-check-placed
 
 # continuous integration: the README's test command
-test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails test-grade-1000
+test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails \
+    spare-check-placed spare-check-fails test-grade-1000
 
 # the whole sign-off: every result rebuilt from the sources, then the sign-off command and the own checks
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST)
 signoff: handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check || status=1; \
+	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check spare-check \
+	    || status=1; \
 	$(MAKE) $(SIGNOFF_FINAL_CHECKS) own-checks || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_stage 3_place_global
+load_stage 3_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -16,6 +16,8 @@ from check_loop import InputError, LIB_DIR, read_liberty, ss_libraries, yosys_js
 CHAINS = 16
 MODEL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 FLAVOURS = ("L", "SL", "SRAM")
+# the spare flip-flops (specification, section "Spare cells") are counted per chain
+SPARE_PREFIX = "spare_"
 
 
 def unescape(name):
@@ -430,10 +432,14 @@ def run(options, design, cells, work, tag, broken=None):
             failures.append(f"chain {index}: traced {len(chains[index]['flops'])} flops, "
                             f"the stitching report gives {lengths.get(index)}")
     results, log_path = simulate(options, netlist_path, models_path, chains, work, tag)
-    print(f"{'chain':>5} {'clock':<9} {'length':>6} {'report':>6} {'inverts':>7} {'bits':>5} {'wrong':>5}")
+    print(f"{'chain':>5} {'clock':<9} {'length':>6} {'spares':>6} {'report':>6} {'inverts':>7} {'bits':>5} "
+          f"{'wrong':>5}")
+    spares = {}
     for index in range(CHAINS):
         compared, wrong, first = results[index]
-        print(f"{index:>5} {chains[index]['clock']:<9} {len(chains[index]['flops']):>6} "
+        count = sum(1 for flop in chains[index]["flops"] if flop.startswith(SPARE_PREFIX))
+        spares[chains[index]["clock"]] = spares.get(chains[index]["clock"], 0) + count
+        print(f"{index:>5} {chains[index]['clock']:<9} {len(chains[index]['flops']):>6} {count:>6} "
               f"{lengths.get(index, '-'):>6} {'yes' if chains[index]['inversions'] % 2 else 'no':>7} "
               f"{compared:>5} {wrong:>5}")
         if wrong:
@@ -443,6 +449,8 @@ def run(options, design, cells, work, tag, broken=None):
              if pins and master in cells and cells[master]["sequential"] and "CLK" in cells[master]["clocks"]
              and not any(direction == "output" and pin == "GCLK" for pin, direction in cells[master]["pins"].items())]
     print(f"flops on chains: {total} of {len(flops)}, simulation log {log_path}")
+    print(f"spare flops on chains: {sum(spares.values())} "
+          f"({', '.join(f'{clock} {count}' for clock, count in sorted(spares.items()))})")
     if total != len(flops):
         on_chains = {flop for chain in chains.values() for flop in chain["flops"]}
         missing = sorted(set(flops) - on_chains)

@@ -6,6 +6,9 @@ import json
 import pathlib
 import sys
 
+# the spare cells (specification, section "Spare cells"): their own internal, switching and leakage power; the
+# clock tree's buffers that drive the spare flip-flops are counted with the clock network
+SPARE_PREFIX = "spare_"
 SRAM_PARTS = {"fakeregfile_64x64": "residual banks", "fakeram7_64x256": "level banks"}
 
 
@@ -17,7 +20,10 @@ def read_parts(run, analysis_mw):
         rows = list(csv.DictReader(table, delimiter="\t"))
     if not rows:
         sys.exit(f"no instances in {run}/power/instances.tsv")
+    spares = 0.0
     for row in rows:
+        if row["instance"].startswith(SPARE_PREFIX):
+            spares += float(row["total_w"]) * 1e3
         if row["cell"] in banks:
             banks[row["cell"]][0] += float(row["total_w"]) * 1e3
             banks[row["cell"]][1] += 1
@@ -31,6 +37,7 @@ def read_parts(run, analysis_mw):
         "of these, clock network": figures["clock_power_mw"],
         "of these, sequential": figures["sequential_power_mw"],
         "of these, combinational": figures["combinational_power_mw"],
+        "of the standard cells, the spare cells themselves": spares,
     }
     for name, (power, count) in banks.items():
         parts[f"{SRAM_PARTS[name]} ({count} x {name}), Liberty"] = power
