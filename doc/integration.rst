@@ -11,10 +11,10 @@ in the repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz). ``ma
 ``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table below from a build, and sign-off fails when
 they differ from the views of the layout it judges. The two grades' LEF abstracts are identical, and ``make
 footprint-check`` compares them, so the placement, pins, layers and supply given below hold for both grades. The
-abstract is also unchanged from release 1.1.
+abstract is also unchanged from releases 1.1 and 1.2.
 
 Unless a figure names another run, the figures of this document come from the views check and the view writer
-run on the two layouts of release 1.2, the layouts that the views in ``handoff/`` and ``handoff/1000/`` were
+run on the two layouts of release 1.3, the layouts that the views in ``handoff/`` and ``handoff/1000/`` were
 written from. Where the grades differ, both figures are given.
 
 Placement
@@ -81,8 +81,8 @@ that rate from the same source. Their rising edges must be aligned at the block'
 every path between the two domains as a single-cycle ``clk`` path and contains no synchronizer. The block's own
 trees are not balanced against each other, so the parent balances the two pins, not the registers behind them. An
 offset between the pins comes off the slack of the paths between the domains. The flat timing of the views check
-leaves 33.8 ps (850 MHz) and 31.7 ps (1 GHz) of hold slack at FF for ``lite_clk`` arriving after ``clk``, and
-62.2 ps and 62.3 ps for ``lite_clk`` arriving before it. Setup leaves at least 245.8 ps (850 MHz) and 177.6 ps
+leaves 45.0 ps (850 MHz) and 35.5 ps (1 GHz) of hold slack at FF for ``lite_clk`` arriving after ``clk``, and
+50.4 ps and 59.0 ps for ``lite_clk`` arriving before it. Setup leaves at least 231.3 ps (850 MHz) and 199.4 ps
 (1 GHz) at SS. These slacks bound the offset that the chip's tree may leave.
 
 The Liberty views give each clock pin's insertion delay as an earliest and a latest figure (``min_clock_tree_path``
@@ -101,51 +101,51 @@ the mean register arrival of the flat block.
    * - ``clk``
      - SS
      - 850 MHz
-     - 221.0 to 258.2 ps
-     - 38.2 ps
-     - 232.9 ps
+     - 193.9 to 254.0 ps
+     - 40.2 ps
+     - 211.8 ps
    * - ``clk``
      - SS
      - 1 GHz
-     - 196.4 to 236.2 ps
-     - 41.3 ps
-     - 209.6 ps
+     - 174.3 to 223.3 ps
+     - 31.4 ps
+     - 192.1 ps
    * - ``clk``
      - FF
      - 850 MHz
-     - 130.8 to 152.4 ps
-     - 19.3 ps
-     - 137.6 ps
+     - 117.5 to 152.2 ps
+     - 20.2 ps
+     - 124.9 ps
    * - ``clk``
      - FF
      - 1 GHz
-     - 113.9 to 137.3 ps
-     - 20.8 ps
-     - 122.2 ps
+     - 105.6 to 136.2 ps
+     - 16.1 ps
+     - 113.3 ps
    * - ``lite_clk``
      - SS
      - 850 MHz
-     - 273.1 to 285.7 ps
-     - 11.7 ps
-     - 280.1 ps
+     - 233.5 to 245.0 ps
+     - 11.5 ps
+     - 239.8 ps
    * - ``lite_clk``
      - SS
      - 1 GHz
-     - 226.9 to 239.6 ps
+     - 213.6 to 226.0 ps
      - 11.3 ps
-     - 233.4 ps
+     - 220.3 ps
    * - ``lite_clk``
      - FF
      - 850 MHz
-     - 159.5 to 168.3 ps
-     - 6.3 ps
-     - 163.9 ps
+     - 137.1 to 143.1 ps
+     - 6.2 ps
+     - 140.0 ps
    * - ``lite_clk``
      - FF
      - 1 GHz
-     - 134.3 to 141.6 ps
+     - 126.1 to 132.7 ps
      - 6.1 ps
-     - 137.6 ps
+     - 129.3 ps
 
 ``rst_n`` and ``lite_rst_n`` are active low and synchronous to their own clock, and each must be held low for at
 least two cycles of it. Either may be asserted alone.
@@ -219,10 +219,10 @@ in ``constraints/`` counts each budget from the clock arrival at one register, t
 the mean of its clock's registers, which the timer finds on the routed tree. ``make handoff`` resolves these
 budgets with ``scripts/handoff_sdc.tcl`` on the hand-off netlist and SPEF. An input's ``-max`` delay is the budget
 plus the latest arrival at that register and its ``-min`` delay the earliest arrival, and an output's delays are
-the budget less the same arrivals. The arrivals differ by about 90 to 125 ps between the corners, so each SDC
+the budget less the same arrivals. The arrivals differ by 77 to 109 ps between the corners, so each SDC
 holds for its own corner and grade only, and the files must be written again whenever the layout changes.
 
-The reference registers of the two layouts of release 1.2 and their clock arrivals, from ``make handoff`` and
+The reference registers of the two layouts of release 1.3 and their clock arrivals, from ``make handoff`` and
 ``make GRADE=1000 handoff``, are the following.
 
 .. list-table::
@@ -238,67 +238,67 @@ The reference registers of the two layouts of release 1.2 and their clock arriva
    * - ``func``
      - SS
      - 850 MHz
-     - ``u_level.g_group[0].g_lane[0].history[4][8]``
-     - 232.683 to 272.381 ps
-     - ``u_axil.rdata_q[3]``
-     - 262.438 to 300.186 ps
+     - ``u_cost.entry_total[1][6]``
+     - 213.697 to 251.573 ps
+     - ``u_axil.rdata_q[0]``
+     - 224.076 to 257.824 ps
    * - ``func``
      - SS
      - 1 GHz
-     - ``g_lane[2].u_lane.sum_clamped_q[58]``
-     - 213.247 to 249.382 ps
-     - ``u_axil.rdata_q[2]``
-     - 216.871 to 251.965 ps
+     - ``g_lane[2].u_lane.decode_cost_q[14]``
+     - 189.394 to 223.798 ps
+     - ``u_axil.state_q[1]``
+     - 206.973 to 235.549 ps
    * - ``func``
      - FF
      - 850 MHz
-     - ``g_lane[2].u_lane.compare_blk_first_q``
-     - 138.240 to 160.413 ps
+     - ``u_tables.entry_q[0][0]``
+     - 127.425 to 147.159 ps
+     - ``u_axil.rdata_q[29]``
+     - 131.268 to 150.034 ps
+   * - ``func``
+     - FF
+     - 1 GHz
+     - ``g_lane[3].u_lane.select_tag_q[6]``
+     - 112.354 to 131.569 ps
      - ``u_axil.rdata_q[16]``
-     - 153.823 to 175.433 ps
-   * - ``func``
-     - FF
-     - 1 GHz
-     - ``g_lane[3].u_lane.sum_bound_q[123]``
-     - 125.188 to 144.911 ps
-     - ``u_axil.rdata_q[9]``
-     - 128.355 to 148.075 ps
+     - 120.608 to 139.218 ps
    * - ``shift``
      - SS
      - 850 MHz
-     - ``u_level.map1[57]``
-     - 239.633 to 275.935 ps
-     - ``u_axil.addr_q[3]``
-     - 263.617 to 300.613 ps
+     - ``u_level.map0[29]``
+     - 218.422 to 255.871 ps
+     - ``u_axil.addr_q[0]``
+     - 225.721 to 258.009 ps
    * - ``shift``
      - SS
      - 1 GHz
-     - ``u_level.u_out.u_hdr_queue.entry[0][8]``
-     - 215.300 to 250.444 ps
+     - ``spare_r3c5_sdfhx1_clk_1``
+     - 193.867 to 225.926 ps
      - ``u_axil.addr_q[6]``
-     - 218.310 to 248.837 ps
+     - 207.287 to 236.205 ps
    * - ``shift``
      - FF
      - 850 MHz
-     - ``u_cost.entry_released[1]``
-     - 140.176 to 159.771 ps
-     - ``u_axil.addr_q[9]``
-     - 154.859 to 174.808 ps
+     - ``u_level.u_hdr_queue.entry[3][2]``
+     - 128.527 to 148.633 ps
+     - ``u_axil.addr_q[3]``
+     - 131.582 to 149.103 ps
    * - ``shift``
      - FF
      - 1 GHz
-     - ``u_level.u_hdr_queue.entry[1][7]``
-     - 124.902 to 142.791 ps
-     - ``u_axil.addr_q[7]``
-     - 129.487 to 145.751 ps
+     - ``u_level.u_hdr_queue.filled[2]``
+     - 113.399 to 132.074 ps
+     - ``u_axil.bvalid_q``
+     - 121.744 to 137.617 ps
 
 ``make handoff-sdc-check`` times the hand-off netlist and SPEF at each corner twice, once under the project's SDC
 and once under the hand-off SDC in a session that reads nothing else. The block's worst setup and hold slack, and
 the worst setup and hold slack of the paths from or to each of the 592 ports, must agree within 1 ps. On both
-layouts of release 1.2 every figure agreed within 0.001 ps.
+layouts of release 1.3 every figure agreed within 0.001 ps.
 
 The table gives, in ps, the worst slack under the hand-off SDC beside the sign-off command's own figure for the
-same layout (whole sign-off run of each grade of release 1.2).
+same layout (whole sign-off run of each grade of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -313,80 +313,83 @@ same layout (whole sign-off run of each grade of release 1.2).
    * - ``func``
      - SS
      - setup
-     - 34.088
-     - 34.088
-     - 31.149
-     - 31.149
+     - 31.781
+     - 31.781
+     - 33.718
+     - 33.718
    * - ``func``
      - SS
      - hold
-     - 41.689
-     - 41.689
-     - 44.889
-     - 44.889
+     - 43.755
+     - 43.755
+     - 45.429
+     - 45.429
    * - ``func``
      - FF
      - setup
-     - 315.948
-     - 316.453
-     - 189.287
-     - 189.144
+     - 308.753
+     - 308.750
+     - 189.660
+     - 188.814
    * - ``func``
      - FF
      - hold
-     - 17.253
-     - 17.253
-     - 17.208
-     - 17.208
+     - 17.044
+     - 17.044
+     - 17.218
+     - 17.218
    * - ``shift``
      - SS
      - setup
-     - 6,424.122
-     - 6,428.047
-     - 6,535.894
-     - 6,537.380
+     - 6,412.193
+     - 6,417.672
+     - 6,524.422
+     - 6,526.224
    * - ``shift``
      - SS
      - hold
-     - 51.899
-     - 41.689
-     - 47.441
-     - 44.889
+     - 51.283
+     - 43.755
+     - 53.974
+     - 45.429
    * - ``shift``
      - FF
      - setup
-     - 6,675.202
-     - 6,675.064
-     - 6,729.808
-     - 6,727.361
+     - 6,666.766
+     - 6,668.238
+     - 6,718.941
+     - 6,718.600
    * - ``shift``
      - FF
      - hold
-     - 18.432
-     - 17.253
-     - 19.277
-     - 17.208
+     - 17.358
+     - 17.044
+     - 19.201
+     - 17.218
 
 In ``shift`` the scan enable holds the test enable of every clock gate at 1, and the timer passes no rising edge
-through an ICG cell that is held so. 9,315 of the 9,715 register clock pins then get no rising edge and their
+through an ICG cell that is held so. 9,315 of the 9,829 register clock pins then get no rising edge and their
 registers are untimed under either SDC. The ``shift`` figures above leave them out, and the ``shift`` reference
-registers are taken from the 400 registers that the clock gates do not drive.
+registers are taken from the 514 registers that the clock gates do not drive, among them the 114 spare
+flip-flops.
 
 The hand-off SDC is timed in a plain session, which reads the kit's Liberty files, the hand-off netlist, SPEF and
 SDC and nothing else. In ``func`` its setup at SS and its hold at SS and FF are exactly the figures of sign-off in
 both grades, because the hand-off SPEF is extracted with the vias' resistances as sign-off extracts it. Hold at SS,
 which read 1.7 ps high on the layout of release 1.1, now agrees as well.
 
-Setup at FF differs by 0.505 ps (850 MHz) and 0.143 ps (1 GHz). It is set by the input path from ``lvl_tready``,
-and the difference lies in the reference register. On the hand-off netlist and SPEF the timer finds a different
-``clk`` register nearest the mean than in the flat timing of the views check, whose worst port figures agree with
-sign-off's within 0.01 ps. The arrivals at the two registers differ by 0.37 to 0.52 ps at 850 MHz and 0.13 to
-0.44 ps at 1 GHz, and the slack of every ``clk`` port under the hand-off SDC is shifted by that amount against the
-flat timing, in either direction. The ``lite_clk`` ports agree with it within 0.001 ps. The chip should therefore
-keep 0.6 ps of margin on the paths through the block's ``clk`` ports when it times them from the hand-off set.
+Setup at FF differs by 0.003 ps (850 MHz) and 0.846 ps (1 GHz). It is set by the input path from ``lvl_tready``, and
+the difference lies in the reference register. On the hand-off netlist and SPEF the timer finds a different ``clk``
+register nearest the mean than in the flat timing of the views check, whose worst port figures agree with sign-off's
+within 0.01 ps. In the 850 MHz grade the arrivals at the two registers differ by 1.18 to 1.20 ps at SS and by less
+than 0.01 ps at FF. In the 1 GHz grade they differ by 0.31 to 0.33 ps at SS and 0.84 to 0.85 ps at FF. The slack of
+every ``clk`` port under the hand-off SDC is shifted by that amount against the flat timing, in either direction. At
+SS the block's worst setup and hold slacks are set by paths between registers and do not move. The ``lite_clk`` ports
+agree with the flat timing within 0.001 ps. The chip should therefore keep 1.3 ps of margin on the paths through the
+block's ``clk`` ports when it times them from the hand-off set.
 
 In ``shift`` sign-off also times the 9,315 registers behind the clock gates that the plain session leaves
-untimed, so its figures differ by up to 10.2 ps. Its hold in ``shift`` is that of ``func`` at each corner.
+untimed, so its figures differ by up to 8.5 ps. Its hold in ``shift`` is that of ``func`` at each corner.
 
 ``make handoff-sdc-check-fails`` shows that the check rejects an SDC with one port's setup delay 20 ps off and
 another port's delays left out.
@@ -407,9 +410,10 @@ derates and must not be derated again.
 
 The layout tool's timing model leaves out the arcs from ``CON`` to ``SN`` of the full and half adders, so the view
 writer times every port with and without these arcs and widens each check or arc by the difference. In the 850 MHz
-layout the setup of ``res_tuser[3:0]`` passes through them. The writer added 34.9 to 38.1 ps to it at SS and 15.2
-to 17.5 ps at FF, and found no other port affected. In the 1 GHz layout no port's timing changed by more than
-0.05 ps without these arcs, so nothing was widened.
+layout the setup of ``res_tuser[3:0]`` passes through them. The writer added 27.2 to 37.5 ps to it at SS and 15.6
+to 16.7 ps at FF, and found no other port affected. In the 1 GHz layout the hold of ``res_tuser[3]`` passes through
+them, and the writer added 2.4 ps to it at SS and 0.3 ps at FF. No other port's timing in that layout changed by
+more than 0.05 ps without these arcs.
 
 ``make views-check`` times each view as the only cell of an empty top under the port budgets, drivers, loads,
 uncertainties and derates of the ``func`` SDC, and compares every port with the flat timing of the routed block at
@@ -432,176 +436,176 @@ interface, in ps, are the following.
    * - ``res_``
      - SS
      - 850 MHz
-     - 134.0 / 134.5
-     - 72.1 / 70.8
-     - 466.1 / 467.9
-     - 398.0 / 398.8
-     - 1.9 worse (``res_tuser[7]`` hold)
+     - 123.7 / 124.5
+     - 82.1 / 80.2
+     - 465.6 / 468.2
+     - 392.4 / 394.0
+     - 10.4 worse (``res_tuser[0]`` hold)
    * - ``lvl_``
      - SS
      - 850 MHz
-     - 105.0 / 100.3
-     - 93.0 / 91.7
-     - 558.2 / 560.6
-     - 360.3 / 361.3
-     - 4.7 worse (``lvl_tready`` setup)
+     - 96.5 / 97.7
+     - 87.3 / 76.9
+     - 532.8 / 535.0
+     - 339.8 / 341.3
+     - 10.4 worse (``lvl_tready`` hold)
    * - ``rec_``
      - SS
      - 850 MHz
-     - 181.9 / 182.8
-     - 74.0 / 72.5
-     - 494.7 / 496.8
-     - 352.6 / 353.6
-     - 2.1 worse (``rec_tdata[54]`` setup)
+     - 212.6 / 213.5
+     - 61.5 / 59.4
+     - 451.8 / 454.0
+     - 332.6 / 334.0
+     - 2.4 worse (``rec_tdata[6]`` setup)
    * - ``cost_``
      - SS
      - 850 MHz
-     - 122.9 / 123.4
-     - 79.9 / 76.5
-     - 472.5 / 474.5
-     - 366.5 / 367.5
-     - 3.4 worse (``cost_ready`` hold)
+     - 152.1 / 152.9
+     - 68.2 / 59.4
+     - 465.7 / 468.1
+     - 343.8 / 345.1
+     - 8.8 worse (``cost_ready`` hold)
    * - ``axil_``
      - SS
      - 850 MHz
-     - 620.1 / 619.5
-     - 50.7 / 50.7
-     - 476.0 / 476.6
-     - 383.2 / 383.1
+     - 603.5 / 602.8
+     - 49.6 / 49.5
+     - 450.0 / 450.4
+     - 343.4 / 343.3
      - 8.5 worse (``axil_bready`` hold)
    * - ``res_``
      - FF
      - 850 MHz
-     - 386.8 / 387.8
-     - 27.3 / 25.6
-     - 252.7 / 254.7
-     - 219.0 / 220.3
-     - 8.2 worse (``res_tvalid`` hold)
+     - 374.2 / 375.6
+     - 28.9 / 27.0
+     - 252.1 / 254.6
+     - 215.9 / 217.5
+     - 8.4 worse (``res_tuser[0]`` hold)
    * - ``lvl_``
      - FF
      - 850 MHz
-     - 316.5 / 314.8
-     - 39.9 / 38.4
-     - 290.1 / 292.2
-     - 199.4 / 200.7
-     - 2.2 worse (``lvl_tvalid`` latest output)
+     - 308.7 / 310.2
+     - 40.9 / 36.5
+     - 275.2 / 277.5
+     - 186.9 / 188.6
+     - 4.4 worse (``lvl_tready`` hold)
    * - ``rec_``
      - FF
      - 850 MHz
-     - 383.9 / 385.0
-     - 34.3 / 32.5
-     - 263.2 / 265.3
-     - 195.3 / 196.7
-     - 2.1 worse (``rec_tlast`` latest output)
+     - 398.4 / 399.8
+     - 29.2 / 26.9
+     - 237.4 / 239.7
+     - 181.9 / 183.5
+     - 2.5 worse (``rec_tlast`` setup)
    * - ``cost_``
      - FF
      - 850 MHz
-     - 322.0 / 320.5
-     - 32.6 / 30.8
-     - 252.4 / 254.5
-     - 203.5 / 204.7
-     - 2.1 worse (``cost_data[1]`` latest output)
+     - 348.8 / 350.4
+     - 32.1 / 27.1
+     - 243.5 / 245.8
+     - 188.4 / 190.2
+     - 4.9 worse (``cost_ready`` hold)
    * - ``axil_``
      - FF
      - 850 MHz
-     - 824.6 / 823.7
-     - 17.4 / 17.4
-     - 258.7 / 258.8
-     - 213.4 / 213.2
+     - 815.7 / 815.4
+     - 17.0 / 17.0
+     - 240.3 / 240.5
+     - 189.7 / 189.5
      - 3.7 worse (``axil_bready`` hold)
    * - ``res_``
      - SS
      - 1 GHz
-     - 67.4 / 68.4
-     - 68.9 / 66.1
-     - 444.2 / 446.6
-     - 371.4 / 373.2
-     - 15.3 worse (``res_tuser[0]`` hold)
+     - 70.5 / 68.9
+     - 85.3 / 80.7
+     - 442.4 / 443.9
+     - 362.6 / 363.1
+     - 16.2 worse (``res_tuser[1]`` hold)
    * - ``lvl_``
      - SS
      - 1 GHz
-     - 32.9 / 34.3
-     - 90.7 / 81.4
-     - 484.8 / 487.2
-     - 341.1 / 342.8
-     - 9.2 worse (``lvl_tready`` hold)
+     - 48.9 / 49.3
+     - 58.0 / 57.3
+     - 466.8 / 468.2
+     - 350.1 / 350.7
+     - 1.6 worse (``lvl_tuser[9]`` setup)
    * - ``rec_``
      - SS
      - 1 GHz
-     - 110.8 / 106.3
-     - 69.8 / 67.5
-     - 522.4 / 525.1
-     - 313.7 / 315.4
-     - 4.5 worse (``rec_tready`` setup)
+     - 124.6 / 119.2
+     - 53.5 / 52.6
+     - 475.1 / 476.4
+     - 329.2 / 329.8
+     - 5.5 worse (``rec_tready`` setup)
    * - ``cost_``
      - SS
      - 1 GHz
-     - 43.6 / 45.2
-     - 62.8 / 60.5
-     - 437.2 / 439.6
-     - 350.7 / 352.3
-     - 2.7 worse (``cost_data[8]`` setup)
+     - 49.7 / 50.2
+     - 69.4 / 63.8
+     - 432.4 / 433.9
+     - 345.7 / 346.3
+     - 5.6 worse (``cost_ready`` hold)
    * - ``axil_``
      - SS
      - 1 GHz
-     - 329.9 / 329.2
-     - 55.8 / 55.5
-     - 434.9 / 435.4
-     - 337.5 / 337.3
-     - 8.5 worse (``axil_bready`` hold)
+     - 333.5 / 332.7
+     - 62.4 / 62.3
+     - 439.2 / 439.8
+     - 342.9 / 342.7
+     - 5.4 worse (``axil_bready`` hold)
    * - ``res_``
      - FF
      - 1 GHz
-     - 281.5 / 281.0
-     - 28.2 / 25.9
-     - 233.4 / 235.8
-     - 200.9 / 202.8
-     - 9.8 worse (``res_tuser[0]`` hold)
+     - 284.0 / 281.8
+     - 29.7 / 28.3
+     - 232.5 / 233.5
+     - 198.0 / 198.4
+     - 8.5 worse (``res_tuser[1]`` hold)
    * - ``lvl_``
      - FF
      - 1 GHz
-     - 189.1 / 189.7
-     - 44.1 / 38.4
-     - 256.1 / 258.7
-     - 190.5 / 192.5
-     - 5.7 worse (``lvl_tready`` hold)
+     - 188.8 / 188.9
+     - 29.3 / 28.8
+     - 247.9 / 248.6
+     - 190.5 / 190.9
+     - 0.9 worse (``lvl_tuser[4]`` latest output)
    * - ``rec_``
      - FF
      - 1 GHz
-     - 266.4 / 265.9
-     - 32.9 / 30.6
-     - 275.3 / 277.9
-     - 177.9 / 179.8
-     - 2.6 worse (``rec_tlast`` setup)
+     - 272.4 / 270.0
+     - 26.2 / 25.6
+     - 246.8 / 247.7
+     - 178.6 / 179.0
+     - 2.4 worse (``rec_tready`` setup)
    * - ``cost_``
      - FF
      - 1 GHz
-     - 201.4 / 203.1
-     - 29.7 / 27.5
-     - 233.7 / 236.1
-     - 192.5 / 194.4
-     - 2.5 worse (``cost_data[5]`` setup)
+     - 199.8 / 200.3
+     - 30.6 / 26.5
+     - 225.4 / 226.3
+     - 186.1 / 186.5
+     - 4.1 worse (``cost_ready`` hold)
    * - ``axil_``
      - FF
      - 1 GHz
-     - 496.8 / 496.5
-     - 18.4 / 18.4
-     - 232.5 / 232.6
-     - 188.0 / 187.8
-     - 3.6 worse (``axil_bready`` hold)
+     - 505.4 / 500.7
+     - 19.3 / 19.2
+     - 230.0 / 230.2
+     - 186.4 / 186.2
+     - 4.8 worse (``axil_wvalid`` setup)
 
 The output arrivals count from the clock edge at the input of the clock port's driver. No view shows a port more
-than 2.0 ps better than the flat timing. The output arrivals of the ``clk`` ports differ by about 1 to 3 ps
-because of the net behind the ``clk`` pin, which the view presents as a lumped load. The difference nearly
-vanishes on the ``lite_clk`` ports, whose pin net is short. Every larger difference makes the view pessimistic.
-The largest, on the hold of a few inputs, come from cells whose early delay the layout tool and sign-off's timer
-compute differently.
+than 1.8 ps better than the flat timing. The output arrivals of the ``clk`` ports differ by up to 2.8 ps (850 MHz)
+and 1.6 ps (1 GHz) because of the net behind the ``clk`` pin, which the view presents as a lumped load. The
+difference nearly vanishes on the ``lite_clk`` ports, whose pin net is short. Every larger difference makes the view
+pessimistic. The largest, on the hold of a few inputs, come from cells whose early delay the layout tool and
+sign-off's timer compute differently.
 
 Power and IR drop
 -----------------
 
-These figures come from the whole sign-off run of each grade's layout of release 1.2 (run record *Release 1.2: two
-speed grades*), on the workload test in the ``func`` mode at the typical corner, which runs 7,281 cycles
+These figures come from the whole sign-off run of each grade's layout of release 1.3 (run record *Release 1.3: spare
+cells*), on the workload test in the ``func`` mode at the typical corner, which runs 7,281 cycles
 (``+test=workload``, 8,562 ns at 850 MHz, and ``+test=workload,period_ns=1.000``, 7,281 ns at 1 GHz). Each SRAM
 is charged the power of its typical Liberty view and the specification's analysis power of 2 mW for each 64x64
 macro and 5 mW for each 64x256 macro on top.
@@ -613,24 +617,24 @@ macro and 5 mW for each 64x256 macro on top.
      - 850 MHz
      - 1 GHz
    * - power of the block
-     - 56.7 mW
+     - 57.2 mW
      - 62.7 mW
    * - of which the standard cells
-     - 21.6 mW (sequential 10.6, combinational 5.7, clock network 5.3)
-     - 26.2 mW (sequential 12.5, combinational 7.1, clock network 6.6)
+     - 22.1 mW (sequential 10.7, combinational 5.8, clock network 5.6)
+     - 26.2 mW (sequential 12.6, combinational 7.1, clock network 6.4)
    * - of which the SRAM macros (estimate)
      - 35.1 mW (9.1 mW from the typical views, 26.0 mW of the specification's analysis power)
      - 36.5 mW (10.5 mW from the typical views, 26.0 mW of the specification's analysis power)
    * - static drop on ``VDD``
-     - 0.96% (6.7 mV of 0.70 V)
+     - 0.99% (6.9 mV of 0.70 V)
      - 1.16% (8.1 mV of 0.70 V)
    * - static drop on ``VSS``
      - 0.72% (5.1 mV)
-     - 0.91% (6.4 mV)
+     - 0.78% (5.4 mV)
 
 The drop is the block's own, with ideal supplies on its ten M9 straps of each rail. The drop of the chip's grid
 down to those straps adds to it. For the specification's 3% a rail to hold at the block's cells, the chip's share
-is at most 2.03% on ``VDD`` and 2.27% on ``VSS`` for the 850 MHz grade, and 1.84% and 2.08% for the 1 GHz grade
+is at most 2.00% on ``VDD`` and 2.27% on ``VSS`` for the 850 MHz grade, and 1.84% and 2.22% for the 1 GHz grade
 (3% less the block's drop, rounded down).
 
 Test
@@ -650,15 +654,67 @@ come from the scan stitching of each layout and are the same in both grades.
      - Length
    * - 0 to 13
      - ``clk``
-     - 643 each
+     - 650 each
    * - 14
      - ``clk``
-     - 630
+     - 642
    * - 15
      - ``lite_clk``
-     - 73
+     - 77
 
-The chains hold 9,705 flip-flops in all. In the ``shift`` mode both clocks run at 100 MHz.
+The chains hold 9,819 flip-flops in all: the 9,705 of the design and the 114 spare flip-flops (110 on ``clk``
+chains, 4 on the ``lite_clk`` chain). In the ``shift`` mode both clocks run at 100 MHz.
+
+Spare cells
+-----------
+
+Each grade's layout holds 1,214 spare cells for a metal-only ECO: 55 clusters of 22 cells, and 4 more flip-flops
+on ``lite_clk``, 148.2 um2 in all (specification, section *Spare cells*, gives the plan and its reasons). They
+carry no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
+18.9 j um, one cluster at each grid point outside the SRAM macros (the level banks cover 8 of the 63 points), in
+the same places in both grades. A cluster is named by its grid row and column, ``spare_r<j>c<k>``, and its cells
+``spare_r<j>c<k>_<cell>_<n>``, for instance ``spare_r3c4_nand2x1_0``; ``build/flow/spare_clusters.txt`` (written by
+the spare-cell stage) lists each cluster's grid point and placed box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of each cluster (all RVT)
+     - Inputs tied to
+   * - 2 INVx1, 1 INVx2, 2 NOR2x1, 1 AOI21x1, 1 AOI22x1, 1 OR2x2, 1 XOR2x1, 1 XNOR2x1, 1 AO22x1 (the multiplexing
+       cell), 1 BUFx2, 1 BUFx4
+     - the cluster's ``spare_r<j>c<k>_lo`` net, driven by its TIELOx1
+   * - 2 NAND2x1, 1 OAI21x1, 1 OAI22x1, 1 AND2x2
+     - the cluster's ``spare_r<j>c<k>_hi`` net, driven by its TIEHIx1
+   * - 2 SDFHx1 on ``clk`` (``..._sdfhx1_clk_0`` and ``_1``); in ``spare_r6c3`` and ``spare_r6c4``, next to the
+       register slave, 2 more on ``lite_clk`` (``..._sdfhx1_lite_clk_0`` and ``_1``)
+     - D to the ``_lo`` net; SE from ``scan_en``; SI and QN on a scan chain
+
+The gates' outputs are unconnected. The spare flip-flops hang on the built trees of their clocks, not behind a
+clock gate, and are stitched on the chains of their clock by place, so their clock pins and scan connections are
+already routed. All spare cells are fixed in place, and the gates and tie cells are dont_touch.
+
+An ECO uses them so:
+
+* Take the cells from the clusters nearest the change. A register in the block lies at most 26.2 um (x plus y)
+  from a cluster's centre (``make spare-check``, which also lists each unit's farthest register).
+* A gate: move each input that the change needs from the tie net to its new net, and connect its output. Inputs
+  that the change does not need stay tied. An inverter with the AO22x1 makes a 2:1 multiplexer.
+* A flip-flop: move D from the tie net to the new logic, and add the new loads to its QN net. SDFHx1 has only an
+  inverting output, so a register that needs the true value takes it through a spare inverter. QN keeps driving
+  the next scan input, and SE, SI and CLK stay as they are, so the chain order and the clock tree do not change.
+  With ``scan_en`` low the flip-flop loads D on the rising edge of its clock.
+* Timing repair on the change uses the clusters' buffers (BUFx2 and BUFx4) and inverters by hand, since the
+  flow's own repair would add new cells.
+* Clear dont_touch on the cells taken, and route only the nets that changed. The base layers stay as they are.
+* Write the hand-off set again after the change (``make handoff``). The hand-off SDCs count the port budgets from
+  a reference register on the routed tree, and in release 1.3 the ``shift`` reference of the 1 GHz grade at SS is
+  a spare flip-flop (``spare_r3c5_sdfhx1_clk_1``).
+
+``make spare-check`` reads the final layout and its netlist and checks the plan: every cluster present with its
+mix, every spare input tied, no spare output loaded (a flip-flop's output only on its chain), every spare
+flip-flop clocked from its tree and on a chain, and none in a placement blockage. It reports count and area by
+kind and by region.
 
 Estimates
 ---------

@@ -364,8 +364,8 @@ Lane pipeline
 
 Each lane has ten stages, one register each, which the latency table counts as Q, D, R, C, S and P. The same cut
 serves both grades. The slack is the worst setup slack at SS into the stage's registers in all four lanes, on the
-routed layout of release 1.2 with the views' parasitics (``make stage-slack``). The select stage's worst path
-comes from ``rst_n``. Its choice loop kept over 340 ps at 1 GHz in the trial at global route.
+routed layout of release 1.3 with the views' parasitics (``make stage-slack``). The select stage's worst path at
+1 GHz is the choice loop itself. Its choice loop kept over 340 ps at 1 GHz in the trial at global route.
 
 .. list-table::
    :header-rows: 1
@@ -378,53 +378,53 @@ comes from ``rst_n``. Its choice loop kept over 340 ps at 1 GHz in the trial at 
    * - scale
      - magnitude times the quantizer scale, in two halves
      - 286
-     - +55.5 ps
-     - +40.4 ps
+     - +37.3 ps
+     - +39.9 ps
    * - level
      - rounded level and the error scale of level 0
      - 242
-     - +55.2 ps
-     - +88.7 ps
+     - +125.8 ps
+     - +63.0 ps
    * - dequant
      - candidate reconstructions and the distortion of level 0
      - 534
-     - +45.6 ps
-     - +40.8 ps
+     - +31.4 ps
+     - +42.1 ps
    * - error
      - scaled errors of the nonzero candidates and the difference classes
      - 534
-     - +34.1 ps
-     - +35.7 ps
+     - +31.7 ps
+     - +36.6 ps
    * - distortion
      - squared errors and the rates without their table entry
      - 910
-     - +41.7 ps
-     - +33.7 ps
+     - +34.9 ps
+     - +33.3 ps
    * - sum
      - candidate costs without the table entry, and their differences
      - 1,714
-     - +45.9 ps
-     - +46.4 ps
+     - +56.5 ps
+     - +41.1 ps
    * - compare
      - winner of each previous choice and context
      - 1,138
-     - +45.7 ps
-     - +49.2 ps
+     - +68.4 ps
+     - +49.7 ps
    * - select
      - the choice loop
      - 239
-     - +166.0 ps
-     - +127.9 ps
+     - +249.4 ps
+     - +132.4 ps
    * - decode
      - decoder level loop and the chosen cost
      - 283
-     - +36.1 ps
-     - +30.8 ps
+     - +38.3 ps
+     - +48.8 ps
    * - output
      - reconstruction and the cost accumulator
      - 275
-     - +45.0 ps
-     - +34.5 ps
+     - +38.2 ps
+     - +42.8 ps
 
 The latency is measured without contention. At four lanes a source that offers a beat every cycle fills the two
 residual slots twice as fast as the engine reads them, so blocks then wait for a free slot. The testbench takes
@@ -488,7 +488,7 @@ SRAM is charged the power of its typical Liberty view, which is almost all clock
 2.3 mW for a clock pin that toggles in every cycle at 850 MHz and 2.7 mW at 1 GHz), and the specification's
 analysis power is added to that: 2 mW for each 64x64 macro and 5 mW for each 64x256 macro. Behind their clock gates
 a 64x64 macro counts about 3.0 mW and a 64x256 macro about 5.6 mW at 850 MHz, and 3.1 mW and 5.7 mW at 1 GHz
-(whole sign-off runs of release 1.2). This is more than the specification's figures alone, so the drop is an upper
+(whole sign-off runs of releases 1.2 and 1.3). This is more than the specification's figures alone, so the drop is an upper
 estimate. It still rests on typical-only SRAM views.
 
 Spare cells
@@ -502,15 +502,20 @@ repair may need. The spares carry no function and are not counted in the block's
 
 Grid. The spares stand in clusters on a regular grid over the standard-cell area, 9 columns 21.6 um (400 sites)
 apart and 7 rows 18.9 um (70 rows) apart. The first column lies at x = 19.1 um, the middle of the feed channel
-between the bank columns, so that the writer and the feed have a column of their own, and the first row at
-y = 10.5 um. A grid point that falls inside a macro has no cluster: the four points on each level bank. That
-leaves 55 clusters. Every point of the standard-cell area then lies within about 11 um in x and 9.5 um in y of a
-grid point, about 20 um of route: every unit has spares within a short route, the lanes in the middle of the die,
-the register slave and tables, the writer and feed in the channel, the level collector and the outputs between the
-level banks. Each cluster is placed at the legal site nearest its grid point in two abutting rows, out of the
-macros' halos and out of the placement blockage strips in front of the SRAM pins, at most 6 um from the point. A
-cluster's place depends only on the floorplan (rows, taps, macros and blockages), not on the placement of the
-logic, so both grades have their clusters in the same places. The spare cells are fixed where they are placed.
+between the bank columns, so that the writer and the feed have a column of their own, and the first row at y = 10.5
+um. A grid point that falls inside a macro has no cluster: the four points on each level bank. That leaves 55
+clusters. In the open every point of the standard-cell area lies within 10.8 um in x and 9.45 um in y of a grid
+point, about 20 um of route; near the die's corners and beside the level banks, whose grid points have no cluster,
+it is a few um more (the spare check gives each unit's farthest register). So every unit has spares within a short
+route: the lanes in the middle of the die, the register slave and tables, the writer and feed in the channel, the
+level collector and the outputs between the level banks. The pitch sets both the reach and the size: 55 clusters of
+2.7 um2 are about 1.4% of the cell area, inside the 1 to 2% planned, and a change of a few dozen gates can take them
+from two or three neighbouring clusters. A pitch of 18 by 16.2 um would give 76 clusters (2%) for a reach of about
+17 um, and one of 27 by 24 um about 31 clusters (0.8%) for about 25 um. Each cluster is placed at the legal site
+nearest its grid point in two abutting rows, out of the macros' halos and out of the placement blockage strips in
+front of the SRAM pins, at most 6 um from the point. A cluster's place depends only on the floorplan (rows, taps,
+macros and blockages), not on the placement of the logic, so both grades have their clusters in the same places. The
+spare cells are fixed where they are placed.
 
 Mix. Each cluster holds 22 cells: the gates that an ECO needs, two flip-flops and its own tie cells.
 
@@ -615,9 +620,10 @@ the same bound to:
 * the mean latency of the ``lite_clk`` registers against that of the ``clk`` registers.
 
 It also holds the latest register latency to a quarter of the period (294 ps and 250 ps). In the whole sign-off
-runs of release 1.2 the ``clk`` registers spread by 20.6 ps (850 MHz) and 20.0 ps (1 GHz) at the slow corner, and
-the port registers lay within 12.7 ps and 13.3 ps of their mean. The clock check of the same layouts found the
-``clk`` registers' latency at most 262.1 ps and 242.3 ps, the SRAM clock pins from 13.0 ps before to 0.2 ps after
-the register mean (850 MHz) and from 16.0 ps to 0.6 ps before it (1 GHz) at both corners, and the ``lite_clk``
-registers' mean 31.6 ps and 6.1 ps after that of ``clk`` at the slow corner.
+runs of release 1.3 the ``clk`` registers spread by 30.4 ps (850 MHz) and 26.6 ps (1 GHz) at the slow corner, and
+the port registers lay within 24.4 ps and 12.4 ps of their mean. The clock check of the same layouts found the
+``clk`` registers' latency at most 254.3 ps and 222.8 ps, the SRAM clock pins from 18.0 ps before to 2.3 ps after
+the register mean (850 MHz) and from 18.2 ps before to 1.0 ps after it (1 GHz) at both corners, and the
+``lite_clk`` registers' mean 12.4 ps and 17.0 ps after that of ``clk`` at the slow corner. The spare flip-flops
+are among the registers counted.
 

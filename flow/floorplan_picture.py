@@ -22,6 +22,7 @@ units = [
     ("output", "reconstruction, cost (u_rec_out, u_cost)", 0xd8b000),
     ("control", "register slave, tables (u_axil, u_tables)", 0xd6336c),
     ("other", "engine, line history, buffer trees", 0xa8a8a8),
+    ("spare", "spare cells (spare_*)", 0x000000),
 ]
 prefixes = [
     (re.compile(r"g_lane\[(\d)\]\."), None),
@@ -30,6 +31,7 @@ prefixes = [
     (re.compile(r"(u_rec_out|u_cost)\."), "output"),
     (re.compile(r"(u_axil|u_tables)\."), "control"),
     (re.compile(r"(u_engine|u_history)\."), "other"),
+    (re.compile(r"spare_"), "spare"),
 ]
 clock_cell = re.compile(r"(clkbuf_|lite_clk_delay)")
 filler_master = re.compile(r"(DECAP|FILLER|TAPCELL)")

@@ -211,3 +211,23 @@ each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
      - 0
      - 78,600
      - 10,803
+   * - `Release 1.3: spare cells <10_release_1_3.rst>`_, whole sign-off with ``--record``, 850 MHz
+     - 7c60925 and the refreshed views
+     - GDS, whole sign-off (PASS)
+     - +31.8
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 76,160 (74,946 without the spares)
+     - 10,603 (10,455)
+   * - `Release 1.3: spare cells <10_release_1_3.rst>`_, whole sign-off with ``--record``, 1 GHz
+     - 7c60925 and the refreshed views
+     - GDS, whole sign-off (PASS)
+     - +33.7
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 79,843 (78,629)
+     - 10,962 (10,813)

@@ -564,8 +564,9 @@ def run(options):
     if failures:
         print(f"check_spares: FAIL ({len(failures)} findings)")
         return 1
+    clocked = "on its clock's tree" if options.tree else "on its clock's net (no tree yet)"
     print("check_spares: PASS: every cluster present with its mix, every spare input tied, no spare output loaded, "
-          "every spare flip-flop clocked from its tree and on a chain, none in a blockage")
+          f"every spare flip-flop {clocked} and on a chain, none in a blockage")
     return 0
 
 
