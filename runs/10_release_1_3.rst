@@ -221,4 +221,26 @@ Found on the way
 Release runs
 ------------
 
-RELEASE_RUNS
+* Clean checkout of commit a8b9313, empty ``build/`` and ``HOME``: ``make signoff`` at ``-j 8``, 42 minutes (a CI
+  run shared the machine at low priority). It rebuilt a final DEF identical to the working build's, and the
+  sign-off command ended SIGNOFF PASS with 30 checks, ``record`` among them. The floorplan, clock, M7, views,
+  hand-off SDC, footprint and spare-cell checks and the own checks (choice loop, threshold mix, scan shift of the
+  16 chains with the 114 spare flip-flops, four-state reset) passed. ``signoff run signoff/kodiak_rdoq.toml
+  --release -j 8 --out build/signoff/release_850`` on the same checkout, 17 minutes: SIGNOFF PASS under the
+  release bars, and the report gives ``release`` true.
+* The same checkout: ``make GRADE=1000 signoff``, 42 minutes. It rebuilt a final DEF identical to the working
+  build's, and the sign-off command ended SIGNOFF PASS with 30 checks, with every own check passing as at
+  850 MHz. ``signoff run signoff/kodiak_rdoq_1000.toml --release -j 8 --out build/signoff/release_1000``,
+  16 minutes: SIGNOFF PASS, ``release`` true.
+* The same checkout: ``make footprint-check-layouts`` on the two grades' final layouts and the committed LEF
+  views: no difference in the 1,200 items compared.
+* CI (``make test``) on a clean clone of a8b9313 with an empty ``HOME``: exit 0 after 961 s.
+
+The verdict lines of these runs are in ``signoff_release_1_3.txt``.
+
+::
+
+   PASS  goals        4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kodiak_rdoq: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kodiak_rdoq_1000: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -231,3 +231,23 @@ each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
      - 0
      - 79,843 (78,629)
      - 10,962 (10,813)
+   * - `Release 1.3: spare cells <10_release_1_3.rst>`_, clean checkout and release run, 850 MHz
+     - a8b9313
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +31.8
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 76,160 (74,946 without the spares)
+     - 10,603 (10,455)
+   * - `Release 1.3: spare cells <10_release_1_3.rst>`_, clean checkout and release run, 1 GHz
+     - a8b9313
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +33.7
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 79,843 (78,629)
+     - 10,962 (10,813)
