@@ -149,6 +149,10 @@ Registers
 
 The AXI4-Lite slave decodes a 4 KB window on ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
 
+This is revision 2 of the register map, which adds ``ERRCTL``. ``ID`` is the same in both revisions, so software
+that needs to know whether ``ERRCTL`` exists reads it. Revision 1 answers that read with SLVERR, revision 2 with
+OKAY. Offsets 0x00C and 0x010 are not mapped.
+
 .. list-table::
    :header-rows: 1
 
@@ -172,6 +176,12 @@ The AXI4-Lite slave decodes a 4 KB window on ``axil_awaddr[11:2]`` and ``axil_ar
      - RO, W1C
      - 0
      - bit 0 ``idle`` (RO), bit 1 ``framing_error`` (sticky, write 1 to clear)
+   * - 0x014
+     - ``ERRCTL``
+     - RW
+     - 0
+     - bit 0 ``stop_on_error``: a framing error stops the stream (see the specification, section "Starting and
+       stopping")
    * - 0x100 + 4 (8k + n)
      - ``T[k][n]``
      - RW
@@ -204,7 +214,8 @@ is pending when ``rst_n`` falls ends with SLVERR, and the reset behaviour below 
 either reset the slave issues no new request until it sees the acknowledge low.
 
 While the core domain is in reset, a read or write of ``STATUS`` or of a table entry is answered with SLVERR (read
-data 0). ``ID`` and ``CTRL`` are served as usual.
+data 0). ``ID``, ``CTRL`` and ``ERRCTL`` are served as usual, so ``ERRCTL.stop_on_error`` can be cleared during a
+core reset, while ``STATUS.framing_error`` can be cleared only once the reset has ended.
 
 Reset behaviour
 ---------------
@@ -218,19 +229,24 @@ Reset behaviour
      - AXI4-Lite and registers
    * - ``rst_n`` sampled low
      - Blocks in flight are dropped, including a beat transferred at that edge. From the next cycle
-       ``res_tready``, ``lvl_tvalid``, ``rec_tvalid`` and ``cost_valid`` are low until the reset ends.
+       ``res_tready``, ``lvl_tvalid``, ``rec_tvalid`` and ``cost_valid`` are low until the reset ends. A stream
+       stopped at a framing error stays stopped, because ``STATUS.framing_error`` and ``ERRCTL`` belong to the
+       ``lite_clk`` domain and keep their values.
      - ``STATUS`` and table accesses get SLVERR. A table write that is accepted and not yet answered ends with
        SLVERR. Its entry keeps the old value if ``rst_n`` is sampled low at one of the first five ``clk`` edges
-       after the ``lite_clk`` edge that accepted the write, and holds the new value otherwise. ``ID``, ``CTRL``
-       and the other table entries are unchanged.
+       after the ``lite_clk`` edge that accepted the write, and holds the new value otherwise. ``ID``, ``CTRL``,
+       ``ERRCTL``, ``STATUS.framing_error`` and the other table entries are unchanged.
    * - first cycle after ``rst_n`` rises
-     - ``res_tready`` may be high (when ``CTRL.enable`` is 1), and the first beat accepted starts a new block.
+     - ``res_tready`` may be high (when ``CTRL.enable`` is 1 and the stream is not stopped), and the first beat
+       accepted starts a new block. A stopped stream takes its first beat only after ``STATUS.framing_error`` or
+       ``ERRCTL.stop_on_error`` has been cleared.
      - ``STATUS`` reads ``idle`` = 1. Table writes are accepted again once the slave has seen the acknowledge
        low, which it has by the first ``lite_clk`` edge after the reset.
    * - ``lite_rst_n`` sampled low
-     - A block already accepted completes. No new block starts, since ``CTRL.enable`` is 0.
-     - The slave drops any access in progress, and ``CTRL`` and ``STATUS.framing_error`` are cleared. The
-       master holds its ``valid`` signals low, as AXI4 requires of the interface reset.
+     - A block already accepted completes. No new block starts, since ``CTRL.enable`` is 0. A stop at a
+       framing error ends, because ``ERRCTL`` and ``STATUS.framing_error`` are cleared.
+     - The slave drops any access in progress, and ``CTRL``, ``ERRCTL`` and ``STATUS.framing_error`` are
+       cleared. The master holds its ``valid`` signals low, as AXI4 requires of the interface reset.
    * - first cycle after ``lite_rst_n`` rises
      - unchanged
      - An access offered in this cycle is accepted and served normally.
@@ -269,4 +285,32 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Count reached without ``res_tlast``
      - The block ends at its count; later beats are dropped through the next ``tlast``.
    * - Framing error and a write of 1 to ``STATUS.framing_error`` in the same cycle
-     - The order is free: the bit may read 1 or 0 afterwards. Software clears it before the next check.
+     - The order is free: the bit may read 1 or 0 afterwards. Software clears it before the next check. With
+       ``ERRCTL.stop_on_error`` at 1 the stream stays stopped if the bit reads 1, and runs on if it reads 0.
+   * - Framing error while ``ERRCTL.stop_on_error`` is 1
+     - The erroneous block and every block already started complete. From the beat after the erroneous one, no
+       first beat is accepted while ``ERRCTL.stop_on_error`` and ``STATUS.framing_error`` are both 1, as if
+       ``CTRL.enable`` were 0. After a missing ``res_tlast`` the beats through the next ``res_tlast`` are still
+       accepted and dropped.
+   * - ``ERRCTL.stop_on_error`` set while ``STATUS.framing_error`` is already 1
+     - The gate closes as after a new framing error. From the ``clk`` edge after the ``lite_clk`` edge at which
+       ``axil_bvalid`` rises, ``res_tready`` is low whenever the next beat would be a first beat. A block
+       already started completes.
+   * - Write of 1 to ``STATUS.framing_error`` or of 0 to ``ERRCTL.stop_on_error`` while a first beat waits on
+       a stop
+     - The write takes effect at the ``lite_clk`` edge at which ``axil_bvalid`` rises, and ``res_tready`` can
+       rise at the next ``clk`` edge, as after a write of 1 to ``CTRL.enable``. The waiting beat is
+       accepted if ``CTRL.enable`` is 1.
+   * - Write of ``ERRCTL`` in the same cycle as a framing error
+     - The order is free. After a write of 1 the stream stops behind the erroneous block or, when the next
+       block's first beat follows at once, behind that block. It stops in either case, because
+       ``STATUS.framing_error`` stays 1. After a write of 0 the stream either runs on or holds its next first
+       beat for a few cycles.
+   * - Table write while the stream is stopped at a framing error and ``CTRL.enable`` is 1
+     - SLVERR, entry unchanged, as for any table write with ``CTRL.enable`` at 1. With ``CTRL.enable`` at 0 the
+       write is accepted once ``STATUS.idle`` reads 1, which it does when the blocks already accepted have left.
+   * - Framing error and ``rst_n`` first sampled low at the ``clk`` edge after the erroneous beat
+     - The order is free: the block is dropped, and ``STATUS.framing_error`` may or may not be set, depending
+       on the phase of ``lite_clk``. A stream with ``ERRCTL.stop_on_error`` at 1 may thus be stopped or running
+       after the reset. A framing error earlier than that always sets the bit, and one whose beat is transferred
+       at the edge at which ``rst_n`` is first sampled low never does.

@@ -36,7 +36,7 @@ Clocks and resets
    * - ``lite_clk``
      - 2.352 ns, ``clk`` divided by 2 in the SoC
      - 2.000 ns, ``clk`` divided by 2 in the SoC
-     - the AXI4-Lite slave, ``CTRL`` and ``STATUS``
+     - the AXI4-Lite slave, ``CTRL``, ``STATUS`` and ``ERRCTL``
 
 The grades differ only in these periods. Cycle counts, port budgets in ps and every other figure of this document
 hold for both.
@@ -56,9 +56,10 @@ while that reset is low, so a reset reaches gated registers while the engine is 
    dropped, including the beat transferred at the first edge at which ``rst_n`` is sampled low. ``res_tready``,
    ``lvl_tvalid``, ``rec_tvalid`` and ``cost_valid`` are low in every cycle that follows an edge at which ``rst_n``
    was sampled low. An output beat that a sink takes at that first edge is a normal transfer. The first beat
-   accepted after ``rst_n`` rises is the first beat of a new block. The cost tables and ``CTRL.enable`` are not
-   changed. An AXI4-Lite access to ``STATUS`` or to a table entry while the core domain is in reset is answered
-   with SLVERR (see the interface description).
+   accepted after ``rst_n`` rises is the first beat of a new block. The cost tables, ``CTRL``, ``ERRCTL`` and
+   ``STATUS.framing_error`` are not changed, so a stream stopped at a framing error stays stopped. An AXI4-Lite
+   access to ``STATUS`` or to a table entry while the core domain is in reset is answered with SLVERR (see the
+   interface description).
 
    A table write that the slave has accepted and not yet answered when ``rst_n`` is sampled low ends with SLVERR.
    Its entry is written at the fifth rising edge of ``clk`` after the ``lite_clk`` edge that accepted the write.
@@ -66,10 +67,10 @@ while that reset is low, so a reset reaches gated registers while the engine is 
    when the reset comes later, although the response is then SLVERR.
 
 ``lite_rst_n`` alone
-   clears the AXI4-Lite slave, ``CTRL`` and ``STATUS.framing_error``. ``CTRL.enable`` returns to 0, so no new
-   block is started. A block whose first beat was accepted completes. As AXI4 requires of the interface reset,
-   the master holds every ``valid`` low while ``lite_rst_n`` is low. The slave's ``ready`` and ``valid`` outputs
-   are low in every cycle that follows an edge at which ``lite_rst_n`` was sampled low.
+   clears the AXI4-Lite slave, ``CTRL``, ``ERRCTL`` and ``STATUS.framing_error``. ``CTRL.enable`` returns to 0,
+   so no new block is started. A block whose first beat was accepted completes. As AXI4 requires of the
+   interface reset, the master holds every ``valid`` low while ``lite_rst_n`` is low. The slave's ``ready`` and
+   ``valid`` outputs are low in every cycle that follows an edge at which ``lite_rst_n`` was sampled low.
 
 The cost tables have no reset. Their power-up value is undefined, and software loads them before it sets
 ``CTRL.enable``. They keep their contents through both resets.
@@ -116,7 +117,7 @@ The writer counts beats against ``W*H/8``.
   ``STATUS.framing_error`` is set. The next beat is the first beat of a new block.
 * The counted last beat without ``res_tlast``: the block ends at its count and ``STATUS.framing_error`` is set.
   The following beats are accepted and dropped up to and including the next beat with ``res_tlast``. Dropping
-  does not depend on ``CTRL.enable``.
+  depends on neither ``CTRL.enable`` nor ``ERRCTL``.
 
 The beat count and ``res_tlast`` are the only framing inputs. A block ends at whichever of the two comes first.
 
@@ -126,6 +127,18 @@ Starting and stopping
 ``CTRL.enable`` gates only the acceptance of a block's first beat. While it is 0, ``res_tready`` is low whenever
 the next beat would be a first beat. Every block whose first beat was accepted runs to completion. Clearing
 ``enable`` in the middle of a block changes nothing for that block.
+
+``ERRCTL.stop_on_error`` lets software stop the stream at a framing error and inspect it. While the bit is 1, a
+framing error gates first beats as ``CTRL.enable`` = 0 does. The gate closes for the beat after the erroneous one
+and stays closed while both ``ERRCTL.stop_on_error`` and ``STATUS.framing_error`` are 1, so no block after the
+erroneous one starts, although ``STATUS.framing_error`` reads 1 only a few cycles later. The erroneous block and
+every block already started complete. After a missing ``res_tlast`` the following beats are still accepted and
+dropped through the next beat with ``res_tlast``, so the drop does not stall. Writing 1 to
+``STATUS.framing_error`` or 0 to ``ERRCTL.stop_on_error`` opens the gate again, with the same timing as a write of
+1 to ``CTRL.enable``. Because the gate is closed whenever both bits are 1, setting ``ERRCTL.stop_on_error`` while
+``STATUS.framing_error`` is still 1 from an earlier error also stops the stream at the next first beat, so
+software clears the status bit first. The bit is 0 after ``lite_rst_n``, which gives the behaviour of register
+map revision 1, where a framing error only sets ``STATUS.framing_error``.
 
 The block is *idle* when every block whose first beat has been accepted has had its ``cost_valid`` asserted. A
 partly received block, a full residual slot and a block anywhere between the feed and its ``cost_valid`` all make

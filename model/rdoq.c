@@ -316,12 +316,14 @@ static void emit_block(const struct rdoq_block *block, const struct rdoq_tables 
 }
 
 /* a block still open at the end of the stream gives no output, because the block would still be
-   waiting for its beats */
+   waiting for its beats. With stop_on_error nothing is accepted after the first framing error except
+   the beats that a missing tlast drops. */
 void rdoq_run_stream(const struct rdoq_beat *beats, size_t count, const struct rdoq_tables *tables,
-                     int lanes, struct rdoq_output *output)
+                     int lanes, int stop_on_error, struct rdoq_output *output)
 {
     static struct rdoq_block block;
     int dropping = 0;
+    int stopped = 0;
     size_t index = 0;
 
     while (index < count) {
@@ -335,6 +337,8 @@ void rdoq_run_stream(const struct rdoq_beat *beats, size_t count, const struct r
             index++;
             continue;
         }
+        if (stopped)
+            break;
 
         rdoq_block_init(&block, beats[index].user);
         expected = (size_t)(block.width * block.height / 8);
@@ -363,5 +367,9 @@ void rdoq_run_stream(const struct rdoq_beat *beats, size_t count, const struct r
 
         if (complete)
             emit_block(&block, tables, lanes, index - 1, framing_error, output);
+        stopped = stop_on_error && framing_error;
     }
+
+    output->accepted_beats = index;
+    output->stopped = stopped;
 }

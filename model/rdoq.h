@@ -56,6 +56,8 @@ struct rdoq_output {
     size_t rec_count;
     struct rdoq_block_record *blocks;
     size_t block_count;
+    size_t accepted_beats;
+    int stopped;
     size_t capacity_level;
     size_t capacity_rec;
     size_t capacity_blocks;
@@ -90,6 +92,6 @@ size_t rdoq_rec_beats(const struct rdoq_decision *decision, int lanes, struct rd
 void rdoq_output_init(struct rdoq_output *output);
 void rdoq_output_free(struct rdoq_output *output);
 void rdoq_run_stream(const struct rdoq_beat *beats, size_t count, const struct rdoq_tables *tables,
-                     int lanes, struct rdoq_output *output);
+                     int lanes, int stop_on_error, struct rdoq_output *output);
 
 #endif

@@ -586,7 +586,7 @@ static uint32_t stream_digest(const struct stream *stream, const struct rdoq_tab
     int i;
 
     rdoq_output_init(&output);
-    rdoq_run_stream(stream->beats, stream->count, tables, lanes, &output);
+    rdoq_run_stream(stream->beats, stream->count, tables, lanes, 0, &output);
     for (n = 0; n < output.level_count; n++)
         for (i = 0; i < 8; i++)
             digest = (digest ^ (uint16_t)output.level_beats[n].data[i]) * 16777619u;
@@ -637,7 +637,7 @@ int main(int argc, char **argv)
         }
 
         snprintf(folder, sizeof(folder), "%s/%s", argv[1], cases[n].name);
-        if (rdoq_write_case(folder, &tables, stream.beats, stream.count, lanes) != 0)
+        if (rdoq_write_case(folder, &tables, stream.beats, stream.count, lanes, 0) != 0)
             return 1;
         printf("%-16s %6zu res beats\n", cases[n].name, stream.count);
         free(stream.beats);

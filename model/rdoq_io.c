@@ -133,7 +133,7 @@ int rdoq_write_beats(const char *path, const struct rdoq_beat *beats, size_t cou
 }
 
 int rdoq_write_case(const char *folder, const struct rdoq_tables *tables, const struct rdoq_beat *beats,
-                    size_t count, int lanes)
+                    size_t count, int lanes, int stop_on_error)
 {
     struct rdoq_output output;
     char path[4096];
@@ -147,7 +147,7 @@ int rdoq_write_case(const char *folder, const struct rdoq_tables *tables, const 
     }
 
     rdoq_output_init(&output);
-    rdoq_run_stream(beats, count, tables, lanes, &output);
+    rdoq_run_stream(beats, count, tables, lanes, stop_on_error, &output);
 
     snprintf(path, sizeof(path), "%s/tables.hex", folder);
     status |= rdoq_write_tables(path, tables);
@@ -191,6 +191,15 @@ int rdoq_write_case(const char *folder, const struct rdoq_tables *tables, const 
             (unsigned long)output.level_count, (unsigned long)output.rec_count,
             (unsigned long)output.block_count, (unsigned long)lanes);
     status |= close_file(file);
+
+    /* accepted res_ beats, then 1 if a framing error stopped the stream */
+    if (stop_on_error) {
+        file = open_file(folder, "stop.hex", "w");
+        if (!file)
+            return -1;
+        fprintf(file, "%08lx\n%08lx\n", (unsigned long)output.accepted_beats, (unsigned long)output.stopped);
+        status |= close_file(file);
+    }
 
     rdoq_output_free(&output);
     return status ? -1 : 0;

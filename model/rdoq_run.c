@@ -1,4 +1,5 @@
 #include <stdlib.h>
+#include <string.h>
 
 #include "rdoq_io.h"
 
@@ -7,11 +8,17 @@ int main(int argc, char **argv)
     struct rdoq_tables tables;
     struct rdoq_beat *beats;
     size_t count;
+    int stop_on_error = 0;
     int lanes;
     int status;
 
+    if (argc > 1 && strcmp(argv[1], "--stop-on-error") == 0) {
+        stop_on_error = 1;
+        argc--;
+        argv++;
+    }
     if (argc != 5) {
-        fprintf(stderr, "usage: rdoq_run LANES TABLES.hex RES.hex FOLDER\n");
+        fprintf(stderr, "usage: rdoq_run [--stop-on-error] LANES TABLES.hex RES.hex FOLDER\n");
         return 2;
     }
     lanes = atoi(argv[1]);
@@ -24,7 +31,7 @@ int main(int argc, char **argv)
     beats = rdoq_read_beats(argv[3], &count);
     if (!beats)
         return 1;
-    status = rdoq_write_case(argv[4], &tables, beats, count, lanes);
+    status = rdoq_write_case(argv[4], &tables, beats, count, lanes, stop_on_error);
     free(beats);
     return status ? 1 : 0;
 }

@@ -364,7 +364,7 @@ static void test_framing(void)
 
     memset(&tables, 0, sizeof(tables));
     rdoq_output_init(&output);
-    rdoq_run_stream(stream, 12, &tables, 8, &output);
+    rdoq_run_stream(stream, 12, &tables, 8, 0, &output);
     CHECK("framing blocks", output.block_count, 4);
     CHECK("framing level beats", output.level_count, 10);
     CHECK("framing rec beats", output.rec_count, 10);
@@ -375,6 +375,8 @@ static void test_framing(void)
     CHECK("missing tlast error", output.blocks[2].framing_error, 1);
     CHECK("block after drop last beat", output.blocks[3].last_beat, 10);
     CHECK("block after drop header", output.blocks[3].header, 0x440);
+    CHECK("framing accepted beats", output.accepted_beats, 12);
+    CHECK("framing not stopped", output.stopped, 0);
 
     /* rows 0 and 1 are 1..8, rows 2 and 3 zero filled; second beat is (2,1) (3,0) (1,3) (2,2) (3,1) ... */
     CHECK("zero fill beat 1 value 0", output.level_beats[1].data[0], 1);
@@ -385,9 +387,105 @@ static void test_framing(void)
 
     /* a block still waiting for beats gives nothing */
     rdoq_output_init(&output);
-    rdoq_run_stream(stream + 3, 3, &tables, 8, &output);
+    rdoq_run_stream(stream + 3, 3, &tables, 8, 0, &output);
     CHECK("incomplete block", output.block_count, 0);
+    CHECK("incomplete block accepted beats", output.accepted_beats, 3);
     rdoq_output_free(&output);
+}
+
+static void junk_stream(struct rdoq_beat *stream, int count)
+{
+    int n;
+    int i;
+
+    memset(stream, 0, (size_t)count * sizeof(*stream));
+    for (n = 0; n < count; n++) {
+        for (i = 0; i < 8; i++)
+            stream[n].data[i] = (int16_t)(9 * n - 5 * i);
+        stream[n].user = 0x7FF;
+    }
+}
+
+static void test_stop_on_error(void)
+{
+    static struct rdoq_beat stream[10];
+    struct rdoq_tables tables;
+    struct rdoq_output stopping;
+    struct rdoq_output running;
+
+    reference_tables(&tables);
+
+    /* early tlast: a good 4x4, a 4x4 cut at its first beat (beat 2), a good 4x4 */
+    junk_stream(stream, 10);
+    stream[0].user = 22 << 4;
+    stream[1].last = 1;
+    stream[2].user = 22 << 4;
+    stream[2].last = 1;
+    stream[3].user = 22 << 4 | 1 << 10;
+    stream[4].last = 1;
+
+    rdoq_output_init(&stopping);
+    rdoq_output_init(&running);
+    rdoq_run_stream(stream, 5, &tables, 8, 1, &stopping);
+    rdoq_run_stream(stream, 5, &tables, 8, 0, &running);
+    CHECK("stop early blocks", stopping.block_count, 2);
+    CHECK("stop early accepted beats", stopping.accepted_beats, 3);
+    CHECK("stop early stopped", stopping.stopped, 1);
+    CHECK("stop early level beats", stopping.level_count, 4);
+    CHECK("stop early rec beats", stopping.rec_count, 4);
+    CHECK("stop early last beat", stopping.blocks[1].last_beat, 2);
+    CHECK("stop early error", stopping.blocks[1].framing_error, 1);
+    CHECK("stop early cost as without stop", stopping.blocks[1].cost, running.blocks[1].cost);
+    CHECK("stop early level as without stop", stopping.level_beats[3].data[0], running.level_beats[3].data[0]);
+    CHECK("stop off early blocks", running.block_count, 3);
+    CHECK("stop off early accepted beats", running.accepted_beats, 5);
+    CHECK("stop off early stopped", running.stopped, 0);
+    CHECK("stop off early last block", running.blocks[2].last_beat, 4);
+    rdoq_output_free(&stopping);
+    rdoq_output_free(&running);
+
+    /* an error-free stream runs to its end */
+    rdoq_output_init(&stopping);
+    rdoq_run_stream(stream, 2, &tables, 8, 1, &stopping);
+    CHECK("stop clean blocks", stopping.block_count, 1);
+    CHECK("stop clean accepted beats", stopping.accepted_beats, 2);
+    CHECK("stop clean stopped", stopping.stopped, 0);
+    rdoq_output_free(&stopping);
+
+    /* missing tlast: a good 4x4, a 4x8 without tlast (beats 2 to 5), beats 6 and 7 dropped, a good 4x4 */
+    junk_stream(stream, 10);
+    stream[0].user = 22 << 4;
+    stream[1].last = 1;
+    stream[2].user = 1 << 2 | 22 << 4;
+    stream[7].last = 1;
+    stream[8].user = 22 << 4;
+    stream[9].last = 1;
+
+    rdoq_output_init(&stopping);
+    rdoq_output_init(&running);
+    rdoq_run_stream(stream, 10, &tables, 8, 1, &stopping);
+    rdoq_run_stream(stream, 10, &tables, 8, 0, &running);
+    CHECK("stop missing blocks", stopping.block_count, 2);
+    CHECK("stop missing accepted beats", stopping.accepted_beats, 8);
+    CHECK("stop missing stopped", stopping.stopped, 1);
+    CHECK("stop missing level beats", stopping.level_count, 6);
+    CHECK("stop missing last beat", stopping.blocks[1].last_beat, 5);
+    CHECK("stop missing error", stopping.blocks[1].framing_error, 1);
+    CHECK("stop missing cost as without stop", stopping.blocks[1].cost, running.blocks[1].cost);
+    CHECK("stop off missing blocks", running.block_count, 3);
+    CHECK("stop off missing accepted beats", running.accepted_beats, 10);
+    CHECK("stop off missing stopped", running.stopped, 0);
+    CHECK("stop off missing last block", running.blocks[2].last_beat, 9);
+    rdoq_output_free(&stopping);
+    rdoq_output_free(&running);
+
+    /* the stream ends while beats are still being dropped */
+    rdoq_output_init(&stopping);
+    rdoq_run_stream(stream, 7, &tables, 8, 1, &stopping);
+    CHECK("stop in drop blocks", stopping.block_count, 2);
+    CHECK("stop in drop accepted beats", stopping.accepted_beats, 7);
+    CHECK("stop in drop stopped", stopping.stopped, 1);
+    rdoq_output_free(&stopping);
 }
 
 int main(void)
@@ -402,6 +500,7 @@ int main(void)
     test_table_moves_decision();
     test_order();
     test_framing();
+    test_stop_on_error();
 
     printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
