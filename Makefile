@@ -191,7 +191,7 @@ flow-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 
 # clock tree, detailed route and the finished layout; from the tree on, hold is repaired at the fast corner too
 LATE_CORNERS := slow fast
-FINAL_STAGE ?= 9_eco
+FINAL_STAGE ?= 10_functional_eco
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_SPEF := $(FLOW_BUILD)/$(TOP).spef
@@ -200,7 +200,7 @@ VIEWS := $(FLOW_BUILD)/views
 HANDOFF := build/handoff$(GRADE_SUFFIX)
 KLAYOUT ?= klayout
 
-.PHONY: cts detail-route eco finish gds final-reports clocks-check clocks-check-fails m7-check m7-check-fails \
+.PHONY: cts detail-route eco functional-eco finish gds final-reports clocks-check clocks-check-fails m7-check m7-check-fails \
     views handoff layout-check floorplan-picture
 
 $(FLOW_BUILD)/7_cts.odb: STAGE_SCRIPT = cts.tcl
@@ -222,8 +222,77 @@ cts: $(FLOW_BUILD)/7_cts.odb
 detail-route: $(FLOW_BUILD)/8_route.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 
-# final DEF, database, netlists and parasitics of the stage that is handed off: the hold ECO on the routed layout
-# (FINAL_STAGE=8_route hands off the layout without it)
+# Release 1.4 is release 1.3's layout with ERRCTL added on spare cells and metal alone. Its start is the layout of
+# ECO_BASE_COMMIT rebuilt from that commit's files; the patch (flow/patches/errctl_GRADE.tsv) is written from the
+# start layout by scripts/eco_patch.py and committed, and make eco-patch-check writes it again to compare.
+ECO_BASE_COMMIT := a8b9313
+ECO_START_BUILD := build/release/$(ECO_BASE_COMMIT)/$(GRADE)/build/flow$(GRADE_SUFFIX)
+ECO_START_DEF := $(ECO_START_BUILD)/final.def
+ECO_PATCH := flow/patches/errctl_$(GRADE).tsv
+ECO_PATCH_COMMAND = python3 scripts/eco_patch.py $(ECO_START_BUILD)/$(TOP).v $(ECO_START_DEF)
+
+.PHONY: eco-start eco-patch eco-patch-check
+eco-start: $(ECO_START_DEF)
+$(ECO_START_DEF):
+	$(MAKE) release-layout RELEASE_COMMIT=$(ECO_BASE_COMMIT) GRADE=$(GRADE)
+
+eco-patch: $(ECO_START_DEF)
+	mkdir -p $(dir $(ECO_PATCH)) $(REPORTS)
+	$(ECO_PATCH_COMMAND) --out $(ECO_PATCH) --report $(REPORTS)/eco_patch.txt
+
+eco-patch-check: $(ECO_START_DEF)
+	mkdir -p $(REPORTS)
+	$(ECO_PATCH_COMMAND) --out $(FLOW_BUILD)/eco_patch.tsv --report $(REPORTS)/eco_patch.txt > /dev/null
+	cmp $(FLOW_BUILD)/eco_patch.tsv $(ECO_PATCH) && echo "the committed patch is the one the start layout gives"
+
+# the masks of the revision: GDS layers whose shapes differ from the start layout's GDS, read with the klayout
+# module of PYTHON_EXE
+.PHONY: mask-list
+PYTHON_EXE ?= python3
+$(ECO_START_BUILD)/$(TOP).gds: $(ECO_START_DEF)
+	env -u FLOW_BUILD -u FLOW_OUTLINE -u FLOW_SDC -u FLOW_NETLIST $(MAKE) -C build/release/$(ECO_BASE_COMMIT)/$(GRADE) \
+	    GRADE=$(GRADE) gds
+
+mask-list: $(GDS) $(ECO_START_BUILD)/$(TOP).gds
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/mask_list.py $(ECO_START_BUILD)/$(TOP).gds $(GDS) --top $(TOP) \
+	    --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(REPORTS)/mask_list.txt \
+	    || { cat $(REPORTS)/mask_list.txt; exit 1; }
+	cat $(REPORTS)/mask_list.txt
+
+# the mask list must reject a GDS with a cell moved and a shape on the Active layer
+.PHONY: mask-list-fails
+mask-list-fails: $(GDS) $(ECO_START_BUILD)/$(TOP).gds
+	mkdir -p $(REPORTS)
+	$(PYTHON_EXE) tests/cases/break_gds.py $(GDS) $(FLOW_BUILD)/faulty.gds
+	if $(PYTHON_EXE) scripts/mask_list.py $(ECO_START_BUILD)/$(TOP).gds $(FLOW_BUILD)/faulty.gds --top $(TOP) \
+	    --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(REPORTS)/mask_list_faulty.txt; then \
+	    echo "mask list passed a faulty GDS"; exit 1; fi
+	grep '^FAIL' $(REPORTS)/mask_list_faulty.txt
+	for fault in 'cell placements differ' 'layer Active .* not a metal or via layer'; do \
+	    grep -q "^FAIL: $$fault" $(REPORTS)/mask_list_faulty.txt || { echo "not caught: $$fault"; exit 1; }; done
+	echo "mask list rejects the faulty GDS"
+
+# the committed abstract of the grade against that of the start release
+.PHONY: footprint-check-release eco-checks
+footprint-check-release: $(ECO_START_DEF)
+	python3 scripts/check_footprint.py build/release/$(ECO_BASE_COMMIT)/$(GRADE)/$(HANDOFF_VIEWS_DIR)/$(TOP).lef \
+	    $(HANDOFF_VIEWS_DIR)/$(TOP).lef
+
+# the functional ECO's own checks and reports, in make signoff
+eco-checks: eco-patch-check spare-check-patch-fails footprint-check-release mask-list mask-list-fails
+
+$(FLOW_BUILD)/10_functional_eco.odb: STAGE_SCRIPT = functional_eco.tcl
+$(FLOW_BUILD)/10_functional_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
+$(FLOW_BUILD)/10_functional_eco.odb: export ECO_START = $(ECO_START_BUILD)/final.odb
+$(FLOW_BUILD)/10_functional_eco.odb: export ECO_PATCH := $(ECO_PATCH)
+$(FLOW_BUILD)/10_functional_eco.odb: $(ECO_START_DEF) $(FLOW_SDC) $(call content,$(ECO_PATCH) flow/functional_eco.tcl)
+
+functional-eco: $(FLOW_BUILD)/10_functional_eco.odb
+
+# final DEF, database, netlists and parasitics of the stage that is handed off: the functional ECO on release
+# 1.3's layout (FINAL_STAGE=9_eco hands off the layout that the flow builds from the RTL, 8_route the one without
+# its hold ECO)
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(FLOW_BUILD)/$(FINAL_STAGE).odb $(call content,flow/finish.tcl)
 	FINISH_STAGE=$(FINAL_STAGE) FLOW_CORNERS="$(LATE_CORNERS)" $(PLACE_ROUTE_COMMAND) flow/finish.tcl \
@@ -421,9 +490,11 @@ footprint-check-fails:
 # spare flip-flop on a tree buffer; spare-check-placed reads the placed layout, before the tree, as CI builds it
 .PHONY: spare-check spare-check-placed spare-check-fails
 SPARE_CHECK = python3 scripts/check_spares.py
+# the final layout of the functional ECO is checked against its patch
+SPARE_PATCH = $(if $(filter 10_functional_eco,$(FINAL_STAGE)),--patch $(ECO_PATCH))
 spare-check: $(FINAL_DEF) $(call content,flow/spare_plan.tcl scripts/check_spares.py)
 	mkdir -p $(REPORTS)
-	$(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree > $(REPORTS)/spare_check.txt \
+	$(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree $(SPARE_PATCH) > $(REPORTS)/spare_check.txt \
 	    || { cat $(REPORTS)/spare_check.txt; exit 1; }
 	cat $(REPORTS)/spare_check.txt
 
@@ -442,6 +513,18 @@ spare-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 	for fault in 'cluster spare_r2c4 missing' 'input spare_r3c4_nand2x1_0/A floats'; do \
 	    grep -q "^FAIL: .*$$fault" $(REPORTS)/spare_check_faulty.txt || { echo "not caught: $$fault"; exit 1; }; done
 	echo "spare-cell check rejects the faulty layout"
+
+# the spare-cell check must reject the ECO layout against a patch that leaves out one spare gate in use
+.PHONY: spare-check-patch-fails
+spare-check-patch-fails: $(FINAL_DEF)
+	awk -F'\t' 'NR == FNR { if ($$1 == "use" && $$4 != "SDFHx1" && left == "") left = $$2; next } $$2 != left' \
+	    $(ECO_PATCH) $(ECO_PATCH) > $(FLOW_BUILD)/faulty_patch.tsv
+	if $(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree --patch $(FLOW_BUILD)/faulty_patch.tsv \
+	    > $(REPORTS)/spare_check_patch_faulty.txt; then echo "spare-cell check passed a faulty patch"; exit 1; fi
+	grep '^FAIL' $(REPORTS)/spare_check_patch_faulty.txt | head -3
+	grep -q '^FAIL: .*in use but not in the patch' $(REPORTS)/spare_check_patch_faulty.txt \
+	    || { echo "not caught: a spare in use left out of the patch"; exit 1; }
+	echo "spare-cell check rejects the patch without one of its spares"
 
 # worst slack into and out of the SRAMs, setup at the slow corner and hold at the fast one, on the views' parasitics
 .PHONY: sram-paths
@@ -492,13 +575,13 @@ clock-gate-table-fails: $(CLOCK_GATE_NETLIST)
 	$(CLOCK_GATE_SCRIPT) --self-test
 
 # a released layout rebuilt from its commit, once the RTL or the flow has moved on: the commit's files are taken
-# from git into build/release/COMMIT, which gets a build folder of its own, and the layout of GRADE is built there
-# to its final stage (build/release/COMMIT/build/flow/final.odb, or flow_1000 for the 1 GHz grade). The flow
-# rebuilds a commit's layout bit for bit, so the result is the released layout; RELEASE_DEF, when given, is
-# compared with it.
+# from git into build/release/COMMIT/GRADE, which gets a build folder of its own, and the layout of GRADE is built
+# there to its final stage (build/release/COMMIT/850/build/flow/final.odb, or 1000/build/flow_1000 for the 1 GHz
+# grade); each grade has its own folder, so both can be rebuilt side by side. The flow rebuilds a commit's layout
+# bit for bit, so the result is the released layout; RELEASE_DEF, when given, is compared with it.
 .PHONY: release-layout
 RELEASE_COMMIT ?=
-RELEASE_DIR = build/release/$(RELEASE_COMMIT)
+RELEASE_DIR = build/release/$(RELEASE_COMMIT)/$(GRADE)
 release-layout:
 	test -n "$(RELEASE_COMMIT)" || { echo "give RELEASE_COMMIT, the commit of a release"; exit 1; }
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/build
@@ -518,11 +601,15 @@ test: model-test function flow-ci own-checks own-checks-fail footprint-check foo
     spare-check-placed spare-check-fails test-grade-1000
 
 # the whole sign-off: every result rebuilt from the sources, then the sign-off command and the own checks
-SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST)
-signoff: handoff
+# SIGNOFF_RUN_ARGS=--record renews the grade's row of runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
+# the scan chains are those of the start layout, which the patch leaves as they are
+SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST) \
+    CHECKS_SCAN_REPORT=$(ECO_START_BUILD)/scan_chains.txt
+signoff: $(SYNTH_NETLIST) handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check spare-check \
-	    || status=1; \
+	    eco-checks || status=1; \
 	$(MAKE) $(SIGNOFF_FINAL_CHECKS) own-checks || status=1; \
 	exit $$status

@@ -7,6 +7,9 @@ spare flip-flop is clocked from its clock's tree without a clock gate, has its s
 chain, and no spare lies in a placement blockage or a macro. The netlist must hold the same spare cells with the
 same connections as the layout. It reports count and area by kind and by region, and how far each unit's
 registers lie from the nearest cluster.
+
+With --patch, the spares that a functional ECO's patch (scripts/eco_patch.py) uses must be connected exactly as
+the patch says, and so must the pins it cuts; every other spare is held to the rules above.
 """
 import argparse
 import glob
@@ -196,6 +199,27 @@ def read_netlist(path, prefix):
     return spares
 
 
+def read_patch(path):
+    """The spares a patch uses, and the net that each pin it names must be on."""
+    if not os.path.isfile(path):
+        raise InputError(f"missing patch {path}")
+    used = {}
+    pins = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "use" and len(fields) >= 5:
+            used[fields[1]] = (fields[2], fields[3], fields[4])
+        elif fields[0] in ("connect", "cut") and len(fields) >= 4:
+            pins[(fields[1], fields[2])] = (fields[0], fields[3])
+        else:
+            raise InputError(f"{path}:{number}: unparsed patch line")
+    if not used:
+        raise InputError(f"{path} uses no spare")
+    return used, pins
+
+
 def cell_area(cells, master):
     width, height = cells[master]["size"]
     return width * height
@@ -219,6 +243,7 @@ def run(options):
     cells = read_lefs(lefs)
     layout = read_def(options.layout)
     netlist = read_netlist(options.netlist, prefix)
+    patch_used, patch_pins = read_patch(options.patch) if options.patch else ({}, {})
     components = layout["components"]
     nets = layout["nets"]
     pins_of = layout["pins_of"]
@@ -439,7 +464,22 @@ def run(options):
             master = components[name]["master"]
             if role == "tie":
                 continue
+            if name in patch_used:
+                for pin, direction in cells[master]["pins"].items():
+                    if pin in ("VDD", "VSS") or (role == "flop" and pin != "D" and direction == "INPUT"):
+                        continue
+                    net = pins_of.get((name, pin))
+                    if (name, pin) in patch_pins:
+                        if net != patch_pins[(name, pin)][1]:
+                            fail(f"{cluster}: {name}/{pin} is on {net}, the patch joins it to "
+                                 f"{patch_pins[(name, pin)][1]}")
+                    elif direction == "INPUT" or role == "gate":
+                        fail(f"{cluster}: the patch uses {name} but says nothing of its pin {pin}")
+                    if direction == "OUTPUT" and (net is None or not loads_of(net, (name, pin))):
+                        fail(f"{cluster}: {name}/{pin} is used by the patch but drives nothing")
             for pin, direction in cells[master]["pins"].items():
+                if name in patch_used:
+                    break
                 if pin in ("VDD", "VSS"):
                     continue
                 net = pins_of.get((name, pin))
@@ -450,12 +490,21 @@ def run(options):
                     if net is None:
                         fail(f"{cluster}: input {name}/{pin} floats (no net)")
                     elif net != tie_nets.get(tie_level):
-                        fail(f"{cluster}: input {name}/{pin} is on {net}, not on the cluster's tie-{tie_level} net")
+                        if net in tie_nets.values() or not options.patch:
+                            fail(f"{cluster}: input {name}/{pin} is on {net}, not on the cluster's tie-{tie_level} "
+                                 f"net")
+                        else:
+                            fail(f"{cluster}: input {name}/{pin} is on {net}: the spare is in use but not in the "
+                                 f"patch")
                 elif direction == "OUTPUT":
                     if net is None:
                         continue
                     loads = loads_of(net, (name, pin))
-                    if role == "gate" and loads:
+                    if role == "gate" and loads and options.patch:
+                        fail(f"{cluster}: output {name}/{pin} is loaded by "
+                             f"{', '.join(f'{i}/{p}' for i, p in loads[:3])}: the spare is in use but not in the "
+                             f"patch")
+                    elif role == "gate" and loads:
                         fail(f"{cluster}: output {name}/{pin} is loaded by "
                              f"{', '.join(f'{i}/{p}' for i, p in loads[:3])}")
                     if role == "flop":
@@ -497,6 +546,13 @@ def run(options):
                 if (layout_net or None) != netlist_net:
                     fail(f"{cluster}: {name}/{pin} is on {layout_net} in the layout and on {netlist_net} "
                          f"in the netlist")
+    for (name, pin), (operation, net) in sorted(patch_pins.items()):
+        if name not in components:
+            fail(f"the patch names {name}, which is not in the layout")
+        elif operation == "cut" and pins_of.get((name, pin)) != net:
+            fail(f"{name}/{pin} is on {pins_of.get((name, pin))}, the patch moves it to {net}")
+    for name in sorted(set(patch_used) - set(spares)):
+        fail(f"the patch uses {name}, which is no spare of the layout")
     for name in sorted(set(netlist) - set(spares)):
         fail(f"{name} is in the netlist but not in the layout")
 
@@ -556,6 +612,18 @@ def run(options):
     print(f"{'unit':<28} {'farthest register from a cluster (um, x + y)':>46}")
     for unit, _ in UNITS:
         print(f"{unit:<28} {reach.get(unit, math.inf):>46.1f}")
+    if options.patch:
+        in_use = {}
+        for name in patch_used:
+            if name in components:
+                kind = kind_of(components[name]["master"])
+                if kind == "flip-flop":
+                    kind = "flip-flop lite_clk" if "_lite_clk_" in name else "flip-flop clk"
+                in_use[kind] = in_use.get(kind, 0) + 1
+        print(f"{'in use by the patch':<20} {'cells':>6} {'left':>6}")
+        for kind in sorted(in_use):
+            print(f"{kind:<20} {in_use[kind]:>6} {kinds.get(kind, [0])[0] - in_use[kind]:>6}")
+        print(f"{'all spares':<20} {len(patch_used):>6} {spare_count - len(patch_used):>6}")
     print(f"placed cells (no taps, fill or macros) {cell_total}, {area_total:.1f} um2; without the spares "
           f"{cell_total - spare_count}, {area_total - spare_area:.1f} um2; spares {100 * spare_area / area_total:.2f}% "
           f"of the cell area")
@@ -565,8 +633,13 @@ def run(options):
         print(f"check_spares: FAIL ({len(failures)} findings)")
         return 1
     clocked = "on its clock's tree" if options.tree else "on its clock's net (no tree yet)"
-    print("check_spares: PASS: every cluster present with its mix, every spare input tied, no spare output loaded, "
-          f"every spare flip-flop {clocked} and on a chain, none in a blockage")
+    if options.patch:
+        print(f"check_spares: PASS: {len(patch_used)} spares connected as the patch {options.patch} says, every "
+              f"other spare input tied and output unloaded, every spare flip-flop {clocked} and on a chain, "
+              "every cluster present with its mix, none in a blockage")
+    else:
+        print("check_spares: PASS: every cluster present with its mix, every spare input tied, no spare output "
+              f"loaded, every spare flip-flop {clocked} and on a chain, none in a blockage")
     return 0
 
 
@@ -576,6 +649,7 @@ def main():
     parser.add_argument("netlist", help="Verilog netlist of the same layout")
     parser.add_argument("--plan", default="flow/spare_plan.tcl")
     parser.add_argument("--lef-dir", default=KIT_LEF_DIR)
+    parser.add_argument("--patch", help="a functional ECO's patch (TSV): the spares it uses and their pins")
     parser.add_argument("--tree", action="store_true",
                         help="the clock tree is built: a spare flip-flop must hang on a tree buffer, not on the port")
     options = parser.parse_args()

@@ -7,6 +7,14 @@ synth = "build/flow/synth/kodiak_rdoq.v"
 def = "build/flow/final.def"
 gds = "build/flow/kodiak_rdoq.gds"
 
+# release 1.4: ERRCTL added on release 1.3's layout, rebuilt from its commit (make eco-start), with spare cells and
+# metal alone
+[frozen]
+start = "build/release/a8b9313/850/build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only functional ECO on the spare cells of release 1.3; the power grid's top layers stay as they are"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clocks_850.sdc", "constraints/func.sdc"]
