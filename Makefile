@@ -313,6 +313,15 @@ floorplan-picture: $(FLOORPLAN_PICTURE_DEF) flow/floorplan_picture.py
 	    || { tail -20 $(FLOW_BUILD)/logs/floorplan_picture.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/logs/floorplan_picture.log
 
+# the functional ECO's patch drawn over the final layout's cells
+.PHONY: patch-picture
+patch-picture: $(FINAL_DEF) flow/floorplan_picture.py
+	mkdir -p $(REPORTS)
+	PICTURE_PATCH=$(ECO_PATCH) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/patch.png PICTURE_WIDTH=1200 \
+	    $(KLAYOUT) -zz -r flow/floorplan_picture.py > $(FLOW_BUILD)/logs/patch_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/patch_picture.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/logs/patch_picture.log
+
 # setup and hold of both modes at both corners on the extracted layout
 final-reports: $(FINAL_DEF) flow/report.tcl $(MODE_SDC)
 	for mode in func shift; do \

@@ -129,16 +129,19 @@ the next beat would be a first beat. Every block whose first beat was accepted r
 ``enable`` in the middle of a block changes nothing for that block.
 
 ``ERRCTL.stop_on_error`` lets software stop the stream at a framing error and inspect it. While the bit is 1, a
-framing error gates first beats as ``CTRL.enable`` = 0 does. The gate closes for the beat after the erroneous one
-and stays closed while both ``ERRCTL.stop_on_error`` and ``STATUS.framing_error`` are 1, so no block after the
-erroneous one starts, although ``STATUS.framing_error`` reads 1 only a few cycles later. The erroneous block and
-every block already started complete. After a missing ``res_tlast`` the following beats are still accepted and
-dropped through the next beat with ``res_tlast``, so the drop does not stall. Writing 1 to
-``STATUS.framing_error`` or 0 to ``ERRCTL.stop_on_error`` opens the gate again, with the same timing as a write of
-1 to ``CTRL.enable``. Because the gate is closed whenever both bits are 1, setting ``ERRCTL.stop_on_error`` while
-``STATUS.framing_error`` is still 1 from an earlier error also stops the stream at the next first beat, so
-software clears the status bit first. The bit is 0 after ``lite_rst_n``, which gives the behaviour of register
-map revision 1, where a framing error only sets ``STATUS.framing_error``.
+framing error gates first beats as ``CTRL.enable`` = 0 does. Counted from the ``clk`` edge E that transfers the
+erroneous beat, no first beat is transferred at E+1 or at any later edge while both ``ERRCTL.stop_on_error`` and
+``STATUS.framing_error`` are 1, so no block after the erroneous one starts. ``STATUS.framing_error`` is set at E+1
+or E+2, whichever is a ``lite_clk`` edge, and until then the writer's own record of the error holds the gate closed,
+in the cycle of the erroneous beat and in the two cycles of the held pulse. The erroneous block and every block
+already started complete. After a missing ``res_tlast`` the following beats are still accepted and dropped through
+the next beat with ``res_tlast``, so the drop does not stall. Writing 1 to ``STATUS.framing_error`` or 0 to
+``ERRCTL.stop_on_error`` opens the gate again, with the same timing as a write of 1 to ``CTRL.enable``: the bit
+changes at the ``lite_clk`` edge L at which ``axil_bvalid`` rises, ``res_tready`` can rise at L+1, and the waiting
+first beat is transferred at L+2 at the earliest. Because the gate is closed whenever both bits are 1, setting
+``ERRCTL.stop_on_error`` while ``STATUS.framing_error`` is still 1 from an earlier error also stops the stream at
+the next first beat, so software clears the status bit first. The bit is 0 after ``lite_rst_n``, which gives the
+behaviour of register map revision 1, where a framing error only sets ``STATUS.framing_error``.
 
 The block is *idle* when every block whose first beat has been accepted has had its ``cost_valid`` asserted. A
 partly received block, a full residual slot and a block anywhere between the feed and its ``cost_valid`` all make

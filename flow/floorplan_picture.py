@@ -248,6 +248,31 @@ for (side, group), places in sides.items():
     else:
         text("text", group, spread.center().x - length / 2, die.bottom - tick - 4.2, 3.0)
 
+# with PICTURE_PATCH, a functional ECO's patch over the cells: the spares it uses, enlarged, and a straight line
+# from each patch net's driver to each of its loads
+patch_path = os.environ.get("PICTURE_PATCH")
+if patch_path:
+    used = [line.split("\t")[1] for line in open(patch_path) if line.startswith("use\t")]
+    centres = {}
+    for name, (master, x, y, _) in components.items():
+        size = sizes.get(master)
+        if size:
+            centres[name] = pya.DPoint(x + size[0] / 2, y + size[1] / 2)
+    for name in used:
+        master, x, y, _ = components[name]
+        draw("patch", pya.DBox(x, y, x + sizes[master][0], y + sizes[master][1]).enlarged(0.8, 0.8))
+    drawn = 0
+    for name, connections, _ in nets:
+        if not name.startswith("eco_"):
+            continue
+        ends = [centres[inst] for inst, pin in connections if inst in centres]
+        for end in ends[1:]:
+            draw("patch", pya.DPath([ends[0], end], 0.35).polygon())
+        drawn += 1
+    if not used or not drawn:
+        raise RuntimeError(f"floorplan picture: {patch_path} names no spare or {def_path} has no patch net")
+    units.append(("patch", f"patch: {len(used)} spares in use, {drawn} nets", 0xe00000))
+
 # legend under the die, two columns
 colours = {key: colour for key, _, colour in units}
 colours.update({"die": 0x000000, "blockage": 0x707070, "macro": 0xdcdcdc, "pin edge": 0x303030,
@@ -281,7 +306,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-order = [key for key, _, _ in units] + ["blockage", "macro", "pin edge", "macro text", "pin", "die", "text"]
+order = [key for key, _, _ in units if key != "patch"] + ["blockage", "macro", "pin edge", "macro text", "pin", "die",
+                                                          "patch", "text"]
 for key in order:
     if key not in layers:
         continue

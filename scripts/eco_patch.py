@@ -379,8 +379,8 @@ def write_patch(design, signal, gates, cuts, flop, out, report):
         open(report, 'w').write(text + '\n')
     print(text)
     spares = len(gates) + 1
-    print(f'patch: {spares} spare cells ({len(gates)} gates and 1 flip-flop), {len(cuts) + 1} pins cut, '
-          f'{len(gates) + 1} new nets')
+    print(f'patch: {spares} spare cells ({len(gates)} gates and 1 flip-flop), {len(cuts)} pins cut from their nets, '
+          f'{len({gate["label"] for gate in gates})} new nets')
 
 
 def main():
