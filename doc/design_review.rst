@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
 set of cases came later from a reading of the same two documents. Every case below was worked through the plan,
 and the plan and the specification were changed where the case held. Each row names the testbench run (``+test=``)
-or the flow run that covers it.
+or the flow run that covers it. The rows from R10 on come in the same way from a reading of the release 1.4 change
+(register map revision 2).
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +99,60 @@ or the flow run that covers it.
      - medium
      - The specification keeps one rule: ``tlast`` or the count, whichever comes first.
      - ``framing``.
+   * - R10
+     - An 8x8 block ends early on beat 3 at a ``clk`` edge E that is also a ``lite_clk`` edge, and the next
+       block's first beat is offered from E+1 on with ``stop_on_error`` at 1. The held pulse, set at E as the
+       contention row on ``rst_n`` implies, refuses the edges E+1 and E+2. ``STATUS.framing_error`` is set at
+       E+2 and, with the edge of delay that the interface gives ``CTRL.enable``, refuses first beats only from
+       E+4, so a gate that applies the pulse beside that register takes the first beat at E+3.
+     - high
+     - Held for a gate built that way, not for the block. The writer's ready register takes the erroneous beat
+       (in its own cycle, from ``tlast_early`` and ``tlast_missing``), the held pulse and ``STATUS.framing_error``
+       together, so the pulse's two cycles reach the cycle in which the status bit acts at either phase. The
+       specification gives the refused edges from E+1 on.
+     - ``+test=stop`` of the ERRCTL testbench (early and missing ``res_tlast``, the next first beat 0 to 3 cycles
+       later, back to back) and ``+test=random``; ``equiv`` and ``rtl`` of both patched layouts.
+   * - R11
+     - A gate that lowers ``res_tready`` in the erroneous beat's own cycle from ``res_tlast``. As a path from
+       ``res_tlast`` to ``res_tready`` it has 25 ps at 1 GHz (1,000 ps less 470 ps in, 470 ps out and 35 ps of
+       uncertainty) for the port buffers, the wires to the writer and the gates. It also refuses an 8x8 first
+       beat that carries ``res_tlast``, which then waits until software clears ``stop_on_error`` although
+       ``STATUS.framing_error`` reads 0.
+     - medium
+     - No fix. ``res_tready`` is the writer's ready register, so the term from ``res_tlast`` ends at a register,
+       on an input path of 530 ps at 1 GHz, and it acts on the beat after the erroneous one: the erroneous beat
+       was accepted in the cycle it was offered, with or without ``res_tlast`` on its first beat. The patched
+       path into the ready register keeps +34.0 ps of setup at SS at 1 GHz and +128.4 ps at 850 MHz.
+     - Sign-off ``slack`` of both patched layouts (+33.3 ps and +31.8 ps worst); ``+test=stop`` and
+       ``+test=random`` of the ERRCTL testbench.
+   * - R12
+     - The testbench cannot check that ``STATUS.framing_error`` reads 1 "a few cycles" after the erroneous beat, or
+       that a write of 0 to ``ERRCTL`` in the cycle of an error holds the next first beat "for a few cycles". After
+       a clearing write at ``lite_clk`` edge L, "``res_tready`` can rise at the next ``clk`` edge" reads as a first
+       acceptance at either L+1 or L+2.
+     - low
+     - The specification gives these once in ``clk`` edges, counted from the erroneous beat's edge E and from the
+       ``lite_clk`` edge at which ``axil_bvalid`` rises.
+     - ``+test=timing`` of the ERRCTL testbench: a first beat offered at each cycle from L-14 to L+8 around each
+       opening and closing write, compared with the ``CTRL.enable`` writes and with L+2.
+   * - R13
+     - ``ID`` is the same in both revisions, so a driver finds ``ERRCTL`` by reading 0x014. On a revision 1 part
+       that read ends with SLVERR, which a processor that treats a read error response as an external abort takes
+       as a fault in the probe itself.
+     - low
+     - ``ID`` keeps its value, as the change asks. The integration notes state that the probe needs an SoC that
+       returns error responses to software.
+     - ``+test=timing`` of the ERRCTL testbench (``ID`` unchanged, SLVERR at 0x00C, 0x010 and other unmapped
+       offsets); the integration notes, section *Release 1.4 change*.
+   * - R14
+     - The integration notes, section "Clocks and resets", still leave ``ERRCTL`` out of what ``lite_rst_n``
+       clears and what ``rst_n`` keeps. Their software sequence neither clears ``STATUS.framing_error`` before
+       ``stop_on_error`` is set nor sets the bit again after ``lite_rst_n``, so a driver that follows it stops at
+       an old error or stops no more after an interface reset.
+     - low
+     - The integration notes take ``ERRCTL`` into both reset lists and the software sequence.
+     - The integration notes, sections *Clocks and resets* and *Software sequence*; ``+test=resets`` of the
+       ERRCTL testbench.
 
 Notes that needed no fix: the level bank's single port serves full rate only with the read-out given priority,
 which the specification states; at QP 4 a clipped BDPCM difference needs only half-scale residuals of opposite
