@@ -3,18 +3,21 @@ Kodiak-RDOQ integration
 
 ``kodiak_rdoq`` is a flat hard macro of 203.31 x 135.54 um on ASAP7, and each encoder core of the SoC
 instantiates one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline
-with the same pins. Each grade is handed over as GDS, a LEF abstract, Liberty views at the slow (SS) and fast (FF)
-corners, the gate netlist, the extracted parasitics and an SDC for each mode (``func`` and ``shift``) and corner.
-``make handoff`` writes the whole set of the 850 MHz grade into ``build/handoff/``, and ``make GRADE=1000 handoff``
-that of the 1 GHz grade into ``build/handoff_1000/``. The LEF and the two Liberty views of each grade are also kept
-in the repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz). ``make handoff-views``, with
-``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table below from a build, and sign-off fails when
-they differ from the views of the layout it judges. The two grades' LEF abstracts are identical, and ``make
-footprint-check`` compares them, so the placement, pins, layers and supply given below hold for both grades. The
-abstract is also unchanged from releases 1.1 and 1.2.
+with the same pins. This is release 1.4, which adds the ``ERRCTL`` register to release 1.3 by a metal-only ECO on
+the layouts of both grades (section *Release 1.4 change*). Each grade is handed over as GDS, a LEF abstract, Liberty
+views at the slow (SS) and fast (FF) corners, the gate netlist, the extracted parasitics and an SDC for each mode
+(``func`` and ``shift``) and corner. ``make handoff`` writes the whole set of the 850 MHz grade into
+``build/handoff/``, and ``make GRADE=1000 handoff`` that of the 1 GHz grade into ``build/handoff_1000/``. The LEF and
+the two Liberty views of each grade are also kept in the repository, in ``handoff/`` (850 MHz) and
+``handoff/1000/`` (1 GHz), written from the ECO layouts. ``make handoff-views``, with ``GRADE=1000`` for the 1 GHz
+grade, refreshes them and the pin table below from a build, and sign-off fails when they differ from the views of
+the layout it judges. The two grades' LEF abstracts are identical, and ``make footprint-check`` compares them, so the
+placement, pins, layers and supply given below hold for both grades. The abstract is the same as in releases 1.1
+to 1.3, and ``make footprint-check-release`` compares each grade's committed LEF with the one committed in release
+1.3.
 
 Unless a figure names another run, the figures of this document come from the views check and the view writer
-run on the two layouts of release 1.3, the layouts that the views in ``handoff/`` and ``handoff/1000/`` were
+run on the two layouts of release 1.4, the layouts that the views in ``handoff/`` and ``handoff/1000/`` were
 written from. Where the grades differ, both figures are given.
 
 Placement
@@ -152,24 +155,35 @@ least two cycles of it. Either may be asserted alone.
 
 * While ``rst_n`` is low the streams are idle (``res_tready``, ``lvl_tvalid``, ``rec_tvalid`` and ``cost_valid``
   low), blocks in flight are dropped, and AXI4-Lite accesses to ``STATUS`` or a table entry are answered with
-  SLVERR. ``ID``, ``CTRL`` and the table contents are kept.
-* While ``lite_rst_n`` is low the AXI4-Lite slave drops any access, and ``CTRL`` and ``STATUS.framing_error`` are
-  cleared. A block already accepted completes. The master must hold every ``valid`` low, as AXI4 requires of
-  ARESETn.
+  SLVERR. ``ID``, ``CTRL``, ``ERRCTL``, ``STATUS.framing_error`` and the table contents are kept, so a stream
+  stopped at a framing error stays stopped through a core reset. ``ERRCTL`` is served during the reset, so
+  ``stop_on_error`` can be cleared then.
+* While ``lite_rst_n`` is low the AXI4-Lite slave drops any access, and ``CTRL``, ``ERRCTL`` and
+  ``STATUS.framing_error`` are cleared. A block already accepted completes. The master must hold every ``valid``
+  low, as AXI4 requires of ARESETn.
 * The cost tables have no reset. They keep their contents through both resets and are undefined after power-up.
 
 Software sequence
 -----------------
 
 #. After power-up, with ``CTRL.enable`` at 0, write the 26 table entries (0x100 to 0x164).
+#. To stop the stream at a framing error, write 1 to ``STATUS.framing_error`` and then set
+   ``ERRCTL.stop_on_error``. The order matters, because the stream stops whenever both bits are 1, so a
+   ``framing_error`` left over from an earlier block would stop it at once.
 #. Set ``CTRL.enable``. The block then accepts residual blocks.
 #. To change the tables, clear ``CTRL.enable``, wait until ``STATUS.idle`` reads 1, write the entries and set
    ``CTRL.enable`` again. A table write at any other time, or while ``rst_n`` is low, is answered with SLVERR and
    changes nothing.
 #. ``STATUS.framing_error`` reports a block whose ``res_tlast`` disagreed with its header. Write 1 to clear it.
+#. With ``ERRCTL.stop_on_error`` set, a framing error stops the stream. The erroneous block and every block
+   already started complete, and no later block starts. Read what is needed (``STATUS.idle`` reads 1
+   once the started blocks have left), then write 1 to ``STATUS.framing_error``, or 0 to
+   ``ERRCTL.stop_on_error``, to let the waiting block start.
+#. ``lite_rst_n`` clears ``CTRL`` and ``ERRCTL`` but not the tables, so after it repeat steps 2 and 3.
 
-The registers and the outcome of accesses that meet are tabled in the interface description, sections
-*Registers* and *Contention*.
+``ERRCTL`` exists from release 1.4 on (section *Release 1.4 change*). The registers and the outcome of accesses that
+meet are tabled in the interface description, sections *Registers*, *Reset behaviour* and *Contention*, and the
+specification, section *Starting and stopping*, gives the stop and the restart cycle by cycle.
 
 Port budgets
 ------------
@@ -663,14 +677,16 @@ come from the scan stitching of each layout and are the same in both grades.
      - 77
 
 The chains hold 9,819 flip-flops in all: the 9,705 of the design and the 114 spare flip-flops (110 on ``clk``
-chains, 4 on the ``lite_clk`` chain). In the ``shift`` mode both clocks run at 100 MHz.
+chains, 4 on the ``lite_clk`` chain). In release 1.4 one of the ``lite_clk`` spares holds ``ERRCTL.stop_on_error``,
+and the chains are those of release 1.3. In the ``shift`` mode both clocks run at 100 MHz.
 
 Spare cells
 -----------
 
 Each grade's layout holds 1,214 spare cells for a metal-only ECO: 55 clusters of 22 cells, and 4 more flip-flops
-on ``lite_clk``, 148.2 um2 in all (specification, section *Spare cells*, gives the plan and its reasons). They
-carry no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
+on ``lite_clk``, 148.2 um2 in all (specification, section *Spare cells*, gives the plan and its reasons). In release
+1.4, 31 of them in each grade carry the ``ERRCTL`` change (section *Release 1.4 change*), and the other 1,183 carry
+no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
 18.9 j um, one cluster at each grid point outside the SRAM macros (the level banks cover 8 of the 63 points), in
 the same places in both grades. A cluster is named by its grid row and column, ``spare_r<j>c<k>``, and its cells
 ``spare_r<j>c<k>_<cell>_<n>``, for instance ``spare_r3c4_nand2x1_0``; ``build/flow/spare_clusters.txt`` (written by
@@ -680,7 +696,7 @@ the spare-cell stage) lists each cluster's grid point and placed box.
    :header-rows: 1
 
    * - Cells of each cluster (all RVT)
-     - Inputs tied to
+     - Inputs of an unused cell tied to
    * - 2 INVx1, 1 INVx2, 2 NOR2x1, 1 AOI21x1, 1 AOI22x1, 1 OR2x2, 1 XOR2x1, 1 XNOR2x1, 1 AO22x1 (the multiplexing
        cell), 1 BUFx2, 1 BUFx4
      - the cluster's ``spare_r<j>c<k>_lo`` net, driven by its TIELOx1
@@ -690,9 +706,9 @@ the spare-cell stage) lists each cluster's grid point and placed box.
        register slave, 2 more on ``lite_clk`` (``..._sdfhx1_lite_clk_0`` and ``_1``)
      - D to the ``_lo`` net; SE from ``scan_en``; SI and QN on a scan chain
 
-The gates' outputs are unconnected. The spare flip-flops hang on the built trees of their clocks, not behind a
-clock gate, and are stitched on the chains of their clock by place, so their clock pins and scan connections are
-already routed. All spare cells are fixed in place, and the gates and tie cells are dont_touch.
+The outputs of unused gates are unconnected. The spare flip-flops hang on the built trees of their clocks, not
+behind a clock gate, and are stitched on the chains of their clock by place, so their clock pins and scan
+connections are already routed. All spare cells are fixed in place, and the gates and tie cells are dont_touch.
 
 An ECO uses them so:
 
@@ -708,13 +724,259 @@ An ECO uses them so:
   flow's own repair would add new cells.
 * Clear dont_touch on the cells taken, and route only the nets that changed. The base layers stay as they are.
 * Write the hand-off set again after the change (``make handoff``). The hand-off SDCs count the port budgets from
-  a reference register on the routed tree, and in release 1.3 the ``shift`` reference of the 1 GHz grade at SS is
-  a spare flip-flop (``spare_r3c5_sdfhx1_clk_1``).
+  a reference register on the routed tree, which may be a spare flip-flop.
+
+The hand-off set of release 1.4 was written again from the ECO layouts. In it the ``shift`` reference of the 1 GHz
+grade at SS is still a spare flip-flop (``spare_r3c5_sdfhx1_clk_1``).
 
 ``make spare-check`` reads the final layout and its netlist and checks the plan: every cluster present with its
-mix, every spare input tied, no spare output loaded (a flip-flop's output only on its chain), every spare
-flip-flop clocked from its tree and on a chain, and none in a placement blockage. It reports count and area by
-kind and by region.
+mix, every spare flip-flop clocked from its tree and on a chain, and none in a placement blockage. It reads the
+patch of the final layout as well (``flow/patches/errctl_850.tsv``, or ``errctl_1000.tsv`` with ``GRADE=1000``).
+Every spare that the patch uses must be connected as the patch says, every other spare input must be tied, and no
+other spare output may be loaded (a flip-flop's output only on its chain). It reports count and area by kind and by
+region, and the spares in use by the patch and those left.
+
+Release 1.4 change
+------------------
+
+Release 1.4 adds ``ERRCTL`` at 0x014 (RW, cleared by ``lite_rst_n``). Its bit 0, ``stop_on_error``, stops the
+stream at a framing error. While the bit and ``STATUS.framing_error`` are both 1, no block starts after the
+erroneous one. This makes the register map revision 2, with ``ID`` unchanged. A revision 1 part (release 1.3 and
+earlier) answers a read of 0x014 with SLVERR, and a processor that takes a read error response as an external abort
+faults in the probe itself, so a driver that probes for ``ERRCTL`` needs an SoC that returns error responses to
+software.
+
+The change was made on the layouts of release 1.3 of both grades with spare cells and metal alone.
+``scripts/eco_patch.py`` builds it from registers and ports that both layouts keep and writes one patch for each
+grade, ``flow/patches/errctl_850.tsv`` and ``flow/patches/errctl_1000.tsv``. A patch names each spare it uses, the
+new net of each pin and the pins cut from their old nets. The 30 gates are taken from the nearest free spares, from
+seven clusters near the register slave and the writer (eight in the 1 GHz grade), and a gate that stands in for
+a smaller one keeps its unused inputs tied. ``stop_on_error`` is held by ``spare_r6c4_sdfhx1_lite_clk_1``, a
+``lite_clk`` spare flip-flop next to the register slave, which stays on its scan chain and its clock tree. No
+buffer, XOR or ``clk`` flip-flop spare is used. The spares of each kind in use and left after the change are the
+following (``make spare-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 850 MHz, in use
+     - 850 MHz, left
+     - 1 GHz, in use
+     - 1 GHz, left
+   * - AND and OR
+     - 8
+     - 102
+     - 8
+     - 102
+   * - AOI and OAI
+     - 6
+     - 214
+     - 8
+     - 212
+   * - NAND2 and NOR2
+     - 12
+     - 208
+     - 10
+     - 210
+   * - inverters
+     - 2
+     - 163
+     - 2
+     - 163
+   * - multiplexing (AO22x1)
+     - 2
+     - 53
+     - 2
+     - 53
+   * - flip-flops on ``lite_clk``
+     - 1
+     - 3
+     - 1
+     - 3
+   * - all spares
+     - 31
+     - 1,183
+     - 31
+     - 1,183
+
+The ECO stage starts from release 1.3's layout, rebuilt from its commit. ``make eco-start`` rebuilds the layout of
+commit a8b9313 into ``build/release/a8b9313/850/`` (``build/release/a8b9313/1000/`` with ``GRADE=1000``).
+``make functional-eco`` applies the grade's patch to it and routes again only the nets that the patch touches, and
+``make finish`` writes the final layout from that stage. The change is checked by the following targets, all of
+which ``make signoff`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make eco-patch-check``
+     - writes the patch again from the start layout and fails when it differs from the committed patch
+   * - ``make spare-check``
+     - checks the spares of the final layout against the patch (section *Spare cells*)
+   * - ``make spare-check-patch-fails``
+     - shows that the spare check rejects the final layout against a patch with one of its spare gates left out
+   * - ``make footprint-check-release``
+     - compares the grade's committed LEF with the one committed in release 1.3
+   * - ``make mask-list``
+     - lists the GDS layers whose shapes differ from those of release 1.3's GDS, and fails on a moved cell or on
+       a layer that is neither metal nor via
+   * - ``make mask-list-fails``
+     - shows that the mask list rejects a GDS with a cell moved and a shape on the Active layer
+
+The sign-off configuration of each grade holds the final layout to the start layout in its ``[frozen]`` table.
+It keeps the base layers, ports, pins, pin order, outline and clock tree of release 1.3 and leaves V7, M8, V8 and
+M9 unchanged, and the frozen check passes in both grades with the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen check
+     - 850 MHz
+     - 1 GHz
+   * - cells added, removed, moved or resized
+     - 0
+     - 0
+   * - nets routed again
+     - 70
+     - 68
+
+``make mask-list`` compares the GDS of the final layout with that of the rebuilt start layout, layer by layer. In
+both grades every cell placement is identical (169,252 in the 850 MHz layout and 175,065 in the 1 GHz layout), and
+13 masks differ, M1 to M7 and V1 to V6. Every other layer, the base layers and V7 to M9 included, is unchanged. The
+shape counts of the changed layers are the following (``build/flow/reports/mask_list.txt`` and
+``build/flow_1000/reports/mask_list.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - 850 MHz, release 1.3
+     - 850 MHz, release 1.4
+     - 850 MHz, added
+     - 850 MHz, removed
+     - 1 GHz, release 1.3
+     - 1 GHz, release 1.4
+     - 1 GHz, added
+     - 1 GHz, removed
+   * - M1
+     - 263,878
+     - 263,911
+     - 152
+     - 119
+     - 277,928
+     - 277,958
+     - 124
+     - 94
+   * - V1
+     - 2,374,004
+     - 2,374,037
+     - 152
+     - 119
+     - 2,388,054
+     - 2,388,084
+     - 124
+     - 94
+   * - M2
+     - 911,471
+     - 911,688
+     - 691
+     - 474
+     - 951,772
+     - 951,949
+     - 567
+     - 390
+   * - V2
+     - 337,594
+     - 337,708
+     - 244
+     - 130
+     - 349,468
+     - 349,561
+     - 203
+     - 110
+   * - M3
+     - 690,506
+     - 690,884
+     - 669
+     - 291
+     - 716,316
+     - 716,647
+     - 611
+     - 280
+   * - V3
+     - 117,237
+     - 117,367
+     - 171
+     - 41
+     - 121,636
+     - 121,758
+     - 171
+     - 49
+   * - M4
+     - 251,765
+     - 252,095
+     - 451
+     - 121
+     - 264,839
+     - 265,173
+     - 430
+     - 96
+   * - V4
+     - 67,520
+     - 67,602
+     - 111
+     - 29
+     - 70,745
+     - 70,828
+     - 95
+     - 12
+   * - M5
+     - 132,238
+     - 132,539
+     - 381
+     - 80
+     - 146,058
+     - 146,347
+     - 317
+     - 28
+   * - V5
+     - 32,208
+     - 32,278
+     - 84
+     - 14
+     - 35,689
+     - 35,752
+     - 67
+     - 4
+   * - M6
+     - 54,621
+     - 54,741
+     - 145
+     - 25
+     - 63,228
+     - 63,349
+     - 131
+     - 10
+   * - V6
+     - 20,531
+     - 20,541
+     - 12
+     - 2
+     - 22,393
+     - 22,411
+     - 20
+     - 2
+   * - M7
+     - 18,770
+     - 18,785
+     - 18
+     - 3
+     - 21,723
+     - 21,750
+     - 30
+     - 3
 
 Estimates
 ---------
