@@ -164,8 +164,9 @@ Mutants that no test shows
 --------------------------
 
 The sign-off command's mutants check changes one bit of the RTL at a time. The changes below survive every run of
-the testbench, and no input that the interface description allows makes them visible. Each was tried with the
-stimulus named in the last column.
+the testbench, and no input that the interface description allows makes them visible. Each but the last was tried
+with the stimulus named in the last column. The last was drawn first in release 1.4, whose RTL change renumbered the
+draw; it rests on the reasoning given, with no run of its own.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,10 @@ stimulus named in the last column.
        of a line, which reads neither loop register. The decode stage, the neighbour lane and the line history read
        them only in the cycle after a valid compare.
      - ``short_lines`` run, stalls on every output
+   * - ``rdoq_writer``: the reset of ``error_event_q``, the first cycle of the framing-error pulse, removed
+     - ``error_event_q`` feeds only ``error_pulse_q``, which keeps its reset. Without its reset it loads the
+       framing error of a beat transferred at the first edge at which ``rst_n`` is sampled low. That edge clears
+       ``res_tready``'s register, so no beat is stored at the second edge, and ``error_event_q`` is 0 again when a
+       reset of at least two cycles ends. ``error_pulse_q`` is cleared at both edges either way, so nothing outside
+       the writer differs. Only a one-cycle ``rst_n``, which the interface forbids, would show it.
+     - none: the ERRCTL testbench's core resets come after the erroneous block has left

@@ -251,3 +251,23 @@ each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
      - 0
      - 79,843 (78,629)
      - 10,962 (10,813)
+   * - `Release 1.4: ERRCTL by a metal-only ECO <11_release_1_4.rst>`_, clean checkout, whole sign-off with ``--record`` and release run, 850 MHz
+     - a509a60
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +31.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 76,160 (74,946 without the spares)
+     - 10,603 (10,455)
+   * - `Release 1.4: ERRCTL by a metal-only ECO <11_release_1_4.rst>`_, clean checkout, whole sign-off with ``--record`` and release run, 1 GHz
+     - a509a60
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +33.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 79,843 (78,629)
+     - 10,962 (10,813)
