@@ -117,4 +117,5 @@ Release runs
   recorded rows equal the committed ``runs/signoff.csv``.
 * ``signoff run ... --release -j 4 --out build/signoff/release_a509_850`` and ``_1000`` on the same checkout:
   SIGNOFF PASS (31 checks), ``release`` true. Verdict lines in ``signoff_release_1_4.txt``.
-* CI (``make test``) on the release commit was not run in this session.
+* Release 1.4 is commit c636f6f, which adds these records, pictures and documents to a509a60 and changes no design
+  file. CI (``make test``) on it was not run before it landed.
