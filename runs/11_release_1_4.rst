@@ -118,4 +118,5 @@ Release runs
 * ``signoff run ... --release -j 4 --out build/signoff/release_a509_850`` and ``_1000`` on the same checkout:
   SIGNOFF PASS (31 checks), ``release`` true. Verdict lines in ``signoff_release_1_4.txt``.
 * Release 1.4 is commit c636f6f, which adds these records, pictures and documents to a509a60 and changes no design
-  file. CI (``make test``) on it was not run before it landed.
+  file. CI (``.ci/run``, ``make test``) on a clean clone of b5155a8 (these records on c636f6f) with an empty
+  ``HOME``: exit 0 after about 13 minutes.
