@@ -6,6 +6,7 @@ CHECKS_FLOW ?= $(or $(FLOW_BUILD),build/flow)
 CHECKS_SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/kodiak_rdoq.v
 CHECKS_FINAL_DEF ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def)))
 CHECKS_SCAN_REPORT ?= $(CHECKS_FLOW)/scan_chains.txt
+CHECKS_RTL ?= rtl
 CHECKS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 POPPY ?= poppy
@@ -43,7 +44,8 @@ check-scan-self-test:
 # a pass needs exit 0, the pass line, and no unknown control output
 xcheck:
 	@mkdir -p $(CHECKS_BUILD)/xcheck
-	$(CHECKS_POPPY) -f tests/xcheck/xcheck.f -v $(CHECKS_CELLS) --top xcheck_tb > $(CHECKS_BUILD)/xcheck/run.log 2>&1; \
+	printf '%s\n' '-y $(CHECKS_RTL)' '-y tb/models' '+libext+.sv' tests/xcheck/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/files.f
+	$(CHECKS_POPPY) -f $(CHECKS_BUILD)/xcheck/files.f -v $(CHECKS_CELLS) --top xcheck_tb > $(CHECKS_BUILD)/xcheck/run.log 2>&1; \
 	  status=$$?; tail -n 8 $(CHECKS_BUILD)/xcheck/run.log; \
 	  test $$status -eq 0 && grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/run.log
 
