@@ -11,7 +11,27 @@ GRADE_SUFFIX := _1000
 else
 $(error GRADE is 850 or 1000, not $(GRADE))
 endif
-SIGNOFF_CONFIG := signoff/kodiak_rdoq$(GRADE_SUFFIX).toml
+
+# ECO=errctl builds and judges the ERRCTL ECO (register map revision 2) in place of the base design (revision 1):
+# the copy of the sources in build/eco/errctl with eco/errctl.patch applied, and the base layout with
+# eco/errctl_GRADE.tsv wired into its spare cells. Its copy must exist (make eco-copy) before make reads its
+# design description.
+ECO ?=
+ECO_COPY := build/eco/errctl
+BASE_BUILD := build/flow$(GRADE_SUFFIX)
+ifeq ($(ECO),)
+DESIGN_JSON := design$(GRADE_SUFFIX).json
+VARIANT_SUFFIX := $(GRADE_SUFFIX)
+else ifeq ($(ECO),errctl)
+DESIGN_JSON := $(ECO_COPY)/design$(GRADE_SUFFIX).json
+VARIANT_SUFFIX := $(GRADE_SUFFIX)_errctl
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make eco-copy writes it)
+endif
+else
+$(error ECO is empty or errctl, not $(ECO))
+endif
+SIGNOFF_CONFIG := signoff/kodiak_rdoq$(VARIANT_SUFFIX).toml
 SIGNOFF_THREADS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -29,7 +49,7 @@ model-cases:
 
 # the sign-off command's function group on the RTL and bench
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/function$(GRADE_SUFFIX) \
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/function$(VARIANT_SUFFIX) \
 	    -j $(SIGNOFF_THREADS)
 
 sim: sim-verilator
@@ -39,14 +59,13 @@ sim: sim-verilator
 include tools/tools.mk
 
 TOP := kodiak_rdoq
-DESIGN_JSON := design$(GRADE_SUFFIX).json
 # the grade's core clock period in ps, from its design description
 CLK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * [c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]))' $(DESIGN_JSON))
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-# the grade's own build folder; FLOW_BUILD is exported to the layout scripts, so a make called from another grade's
-# make would take that grade's folder from the environment if this were a default
-FLOW_BUILD := build/flow$(GRADE_SUFFIX)
+# the grade's own build folder, and the ECO's beside the copy; FLOW_BUILD is exported to the layout scripts, so a
+# make called from another grade's make would take that grade's folder from the environment if this were a default
+FLOW_BUILD := $(if $(ECO),$(ECO_COPY)/flow$(GRADE_SUFFIX),$(BASE_BUILD))
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_OUTLINE ?= flow/outline.tcl
@@ -153,9 +172,11 @@ flow-check: $(FLOW_BUILD)/5_place_detail.odb $(MODE_SDC) $(call content,flow/che
 	    > $(FLOW_BUILD)/logs/check.log 2>&1 || { grep -E '^FAIL|check:' $(FLOW_BUILD)/logs/check.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/logs/check.log
 
-floorplan-check: $(FLOW_BUILD)/5_place_detail.odb
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/1_floorplan.def \
-	    --placed $(FLOW_BUILD)/5_place_detail.def > $(REPORTS)/floorplan_check.txt \
+# in ECO mode the base layout's, whose cells the ECO leaves in place
+floorplan-check: $(BASE_BUILD)/5_place_detail.odb
+	mkdir -p $(REPORTS)
+	python3 scripts/check_floorplan.py --floorplan $(BASE_BUILD)/1_floorplan.def \
+	    --placed $(BASE_BUILD)/5_place_detail.def > $(REPORTS)/floorplan_check.txt \
 	    || { grep -E '^FAIL|check:' $(REPORTS)/floorplan_check.txt; exit 1; }
 	tail -1 $(REPORTS)/floorplan_check.txt
 
@@ -191,13 +212,13 @@ flow-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 
 # clock tree, detailed route and the finished layout; from the tree on, hold is repaired at the fast corner too
 LATE_CORNERS := slow fast
-FINAL_STAGE ?= 10_functional_eco
+FINAL_STAGE ?= $(if $(ECO),10_functional_eco,9_eco)
 TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 FINAL_DEF := $(FLOW_BUILD)/final.def
 FINAL_SPEF := $(FLOW_BUILD)/$(TOP).spef
 GDS := $(FLOW_BUILD)/$(TOP).gds
 VIEWS := $(FLOW_BUILD)/views
-HANDOFF := build/handoff$(GRADE_SUFFIX)
+HANDOFF := build/handoff$(VARIANT_SUFFIX)
 KLAYOUT ?= klayout
 
 .PHONY: cts detail-route eco functional-eco finish gds final-reports clocks-check clocks-check-fails m7-check m7-check-fails \
@@ -222,50 +243,101 @@ cts: $(FLOW_BUILD)/7_cts.odb
 detail-route: $(FLOW_BUILD)/8_route.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 
-# Release 1.4 is release 1.3's layout with ERRCTL added on spare cells and metal alone. Its start is the layout of
-# ECO_BASE_COMMIT rebuilt from that commit's files; the patch (flow/patches/errctl_GRADE.tsv) is written from the
-# start layout by scripts/eco_patch.py and committed, and make eco-patch-check writes it again to compare.
-ECO_BASE_COMMIT := a8b9313
-ECO_START_BUILD := build/release/$(ECO_BASE_COMMIT)/$(GRADE)/build/flow$(GRADE_SUFFIX)
-ECO_START_DEF := $(ECO_START_BUILD)/final.def
-ECO_PATCH := flow/patches/errctl_$(GRADE).tsv
-ECO_PATCH_COMMAND = python3 scripts/eco_patch.py $(ECO_START_BUILD)/$(TOP).v $(ECO_START_DEF)
+# The ERRCTL ECO. make eco-copy applies eco/errctl.patch to a copy of rtl/ and tb/ and writes the copy's design
+# descriptions; the patch must apply exactly, without fuzz or offset. In ECO mode the stage reads the base layout
+# that make builds from the sources, writes the spare-cell patch from it with scripts/eco_patch.py, which must equal
+# the committed eco/errctl_GRADE.tsv, and wires it in; the base build folder is left as it is.
+ECO_SOURCE_PATCH := eco/errctl.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv) $(shell find tb -type f) design.json design_1000.json)
+PATCH_COMMAND := patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
 
-.PHONY: eco-start eco-patch eco-patch-check
-eco-start: $(ECO_START_DEF)
-$(ECO_START_DEF):
-	$(MAKE) release-layout RELEASE_COMMIT=$(ECO_BASE_COMMIT) GRADE=$(GRADE)
+.PHONY: eco-copy eco-copy-fails eco-layout
+eco-copy: $(ECO_COPY)/design.json
+$(ECO_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) scripts/eco_design.py $(ECO_SOURCES))
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb && mkdir -p $(ECO_COPY)
+	cp -r rtl tb $(ECO_COPY)/
+	$(PATCH_COMMAND) -d $(ECO_COPY) < $(ECO_SOURCE_PATCH) > $(ECO_COPY)/patch.log 2>&1 \
+	    || { cat $(ECO_COPY)/patch.log; exit 1; }
+	! grep -E 'offset|fuzz' $(ECO_COPY)/patch.log
+	python3 scripts/eco_design.py design_1000.json $(ECO_COPY) > $(ECO_COPY)/design_1000.json
+	python3 scripts/eco_design.py design.json $(ECO_COPY) > $@
 
-eco-patch: $(ECO_START_DEF)
-	mkdir -p $(dir $(ECO_PATCH)) $(REPORTS)
-	$(ECO_PATCH_COMMAND) --out $(ECO_PATCH) --report $(REPORTS)/eco_patch.txt
+# the copy must not be made from sources that the patch no longer fits
+ECO_COPY_FAULTY := build/eco/faulty
+eco-copy-fails:
+	rm -rf $(ECO_COPY_FAULTY) && mkdir -p $(ECO_COPY_FAULTY)
+	cp -r rtl tb $(ECO_COPY_FAULTY)/
+	sed -i 's/^  assign is_status = addr_q == 10.h002;/  assign is_status = addr_q == 10'\''h003;/' \
+	    $(ECO_COPY_FAULTY)/rtl/rdoq_axil.sv
+	! cmp -s rtl/rdoq_axil.sv $(ECO_COPY_FAULTY)/rtl/rdoq_axil.sv
+	if $(PATCH_COMMAND) --dry-run -d $(ECO_COPY_FAULTY) < $(ECO_SOURCE_PATCH) > $(ECO_COPY_FAULTY)/patch.log 2>&1; then \
+	    echo "the patch applied to changed sources"; exit 1; fi
+	grep 'FAILED' $(ECO_COPY_FAULTY)/patch.log
+	echo "the patch does not apply to the changed sources"
 
-eco-patch-check: $(ECO_START_DEF)
+# the base layout, then the ECO's copy and layout, and the ECO's hand-off set
+.PHONY: eco-handoff layout-digests layout-digests-fails
+eco-layout: eco-copy
+	$(MAKE) ECO= finish
+	$(MAKE) ECO=errctl finish
+
+eco-handoff: eco-layout
+	$(MAKE) ECO=errctl handoff
+
+# checksums of the base and ECO layouts: the final DEF, and the GDS with its write dates set to zero
+ECO_FLOW_BUILD := $(ECO_COPY)/flow$(GRADE_SUFFIX)
+layout-digests:
+	sha256sum $(BASE_BUILD)/final.def $(ECO_FLOW_BUILD)/final.def
+	python3 scripts/gds_digest.py $(BASE_BUILD)/$(TOP).gds $(ECO_FLOW_BUILD)/$(TOP).gds
+
+# the GDS digest must fail on a stream that is cut off
+layout-digests-fails:
+	mkdir -p build/digest
+	head -c 100000 $(ECO_FLOW_BUILD)/$(TOP).gds > build/digest/cut.gds
+	if python3 scripts/gds_digest.py build/digest/cut.gds > build/digest/cut.txt; then \
+	    echo "GDS digest passed a cut-off stream"; exit 1; fi
+	grep '^FAIL: .*cut off' build/digest/cut.txt
+
+ECO_SPARE_PATCH := eco/errctl_$(GRADE).tsv
+ECO_PATCH_COMMAND = python3 scripts/eco_patch.py $(BASE_BUILD)/$(TOP).v $(BASE_BUILD)/final.def
+
+.PHONY: eco-patch eco-checks
+$(FLOW_BUILD)/eco_patch.tsv: $(call content,$(BASE_BUILD)/final.def $(BASE_BUILD)/$(TOP).v scripts/eco_patch.py \
+    $(ECO_SPARE_PATCH)) | $(FLOW_BUILD)/logs
+	$(ECO_PATCH_COMMAND) --out $@.new --report $(REPORTS)/eco_patch.txt > /dev/null
+	cmp $@.new $(ECO_SPARE_PATCH) || { echo "the base layout gives another patch than $(ECO_SPARE_PATCH)"; exit 1; }
+	mv $@.new $@
+
+# writes the committed patch again from the base layout, after a change of the generator
+eco-patch:
 	mkdir -p $(REPORTS)
-	$(ECO_PATCH_COMMAND) --out $(FLOW_BUILD)/eco_patch.tsv --report $(REPORTS)/eco_patch.txt > /dev/null
-	cmp $(FLOW_BUILD)/eco_patch.tsv $(ECO_PATCH) && echo "the committed patch is the one the start layout gives"
+	$(ECO_PATCH_COMMAND) --out $(ECO_SPARE_PATCH) --report $(REPORTS)/eco_patch.txt
 
-# the masks of the revision: GDS layers whose shapes differ from the start layout's GDS, read with the klayout
+$(FLOW_BUILD)/10_functional_eco.odb: STAGE_SCRIPT = functional_eco.tcl
+$(FLOW_BUILD)/10_functional_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
+$(FLOW_BUILD)/10_functional_eco.odb: export ECO_START = $(BASE_BUILD)/final.odb
+$(FLOW_BUILD)/10_functional_eco.odb: export ECO_PATCH = $(FLOW_BUILD)/eco_patch.tsv
+$(FLOW_BUILD)/10_functional_eco.odb: $(FLOW_BUILD)/eco_patch.tsv $(FLOW_SDC) $(call content,flow/functional_eco.tcl)
+
+functional-eco: $(FLOW_BUILD)/10_functional_eco.odb
+
+# the masks of the revision: GDS layers whose shapes differ from the base layout's GDS, read with the klayout
 # module of PYTHON_EXE
-.PHONY: mask-list
+.PHONY: mask-list mask-list-fails
 PYTHON_EXE ?= python3
-$(ECO_START_BUILD)/$(TOP).gds: $(ECO_START_DEF)
-	env -u FLOW_BUILD -u FLOW_OUTLINE -u FLOW_SDC -u FLOW_NETLIST $(MAKE) -C build/release/$(ECO_BASE_COMMIT)/$(GRADE) \
-	    GRADE=$(GRADE) gds
-
-mask-list: $(GDS) $(ECO_START_BUILD)/$(TOP).gds
+BASE_GDS := $(BASE_BUILD)/$(TOP).gds
+mask-list: $(GDS)
 	mkdir -p $(REPORTS)
-	$(PYTHON_EXE) scripts/mask_list.py $(ECO_START_BUILD)/$(TOP).gds $(GDS) --top $(TOP) \
+	$(PYTHON_EXE) scripts/mask_list.py $(BASE_GDS) $(GDS) --top $(TOP) \
 	    --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(REPORTS)/mask_list.txt \
 	    || { cat $(REPORTS)/mask_list.txt; exit 1; }
 	cat $(REPORTS)/mask_list.txt
 
 # the mask list must reject a GDS with a cell moved and a shape on the Active layer
-.PHONY: mask-list-fails
-mask-list-fails: $(GDS) $(ECO_START_BUILD)/$(TOP).gds
+mask-list-fails: $(GDS)
 	mkdir -p $(REPORTS)
 	$(PYTHON_EXE) tests/cases/break_gds.py $(GDS) $(FLOW_BUILD)/faulty.gds
-	if $(PYTHON_EXE) scripts/mask_list.py $(ECO_START_BUILD)/$(TOP).gds $(FLOW_BUILD)/faulty.gds --top $(TOP) \
+	if $(PYTHON_EXE) scripts/mask_list.py $(BASE_GDS) $(FLOW_BUILD)/faulty.gds --top $(TOP) \
 	    --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(REPORTS)/mask_list_faulty.txt; then \
 	    echo "mask list passed a faulty GDS"; exit 1; fi
 	grep '^FAIL' $(REPORTS)/mask_list_faulty.txt
@@ -273,26 +345,16 @@ mask-list-fails: $(GDS) $(ECO_START_BUILD)/$(TOP).gds
 	    grep -q "^FAIL: $$fault" $(REPORTS)/mask_list_faulty.txt || { echo "not caught: $$fault"; exit 1; }; done
 	echo "mask list rejects the faulty GDS"
 
-# the committed abstract of the grade against that of the start release
-.PHONY: footprint-check-release eco-checks
-footprint-check-release: $(ECO_START_DEF)
-	python3 scripts/check_footprint.py build/release/$(ECO_BASE_COMMIT)/$(GRADE)/$(HANDOFF_VIEWS_DIR)/$(TOP).lef \
-	    $(HANDOFF_VIEWS_DIR)/$(TOP).lef
+# the ECO's abstract against the base layout's
+.PHONY: footprint-check-base
+footprint-check-base: $(VIEWS)/$(TOP).lef
+	python3 scripts/check_footprint.py $(BASE_BUILD)/views/$(TOP).lef $(VIEWS)/$(TOP).lef
 
-# the functional ECO's own checks and reports, in make signoff
-eco-checks: eco-patch-check spare-check-patch-fails footprint-check-release mask-list mask-list-fails
+# the ECO's own checks and reports, in make signoff; the base GDS and views are built first
+eco-checks: spare-check-patch-fails footprint-check-base mask-list mask-list-fails
 
-$(FLOW_BUILD)/10_functional_eco.odb: STAGE_SCRIPT = functional_eco.tcl
-$(FLOW_BUILD)/10_functional_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/10_functional_eco.odb: export ECO_START = $(ECO_START_BUILD)/final.odb
-$(FLOW_BUILD)/10_functional_eco.odb: export ECO_PATCH := $(ECO_PATCH)
-$(FLOW_BUILD)/10_functional_eco.odb: $(ECO_START_DEF) $(FLOW_SDC) $(call content,$(ECO_PATCH) flow/functional_eco.tcl)
-
-functional-eco: $(FLOW_BUILD)/10_functional_eco.odb
-
-# final DEF, database, netlists and parasitics of the stage that is handed off: the functional ECO on release
-# 1.3's layout (FINAL_STAGE=9_eco hands off the layout that the flow builds from the RTL, 8_route the one without
-# its hold ECO)
+# final DEF, database, netlists and parasitics of the stage that is handed off: the hold ECO on the routed layout,
+# or in ECO mode the functional ECO on the base layout (FINAL_STAGE=8_route hands off the base without its hold ECO)
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(FLOW_BUILD)/$(FINAL_STAGE).odb $(call content,flow/finish.tcl)
 	FINISH_STAGE=$(FINAL_STAGE) FLOW_CORNERS="$(LATE_CORNERS)" $(PLACE_ROUTE_COMMAND) flow/finish.tcl \
@@ -317,7 +379,7 @@ floorplan-picture: $(FLOORPLAN_PICTURE_DEF) flow/floorplan_picture.py
 .PHONY: patch-picture
 patch-picture: $(FINAL_DEF) flow/floorplan_picture.py
 	mkdir -p $(REPORTS)
-	PICTURE_PATCH=$(ECO_PATCH) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/patch.png PICTURE_WIDTH=1200 \
+	PICTURE_PATCH=$(ECO_SPARE_PATCH) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/patch.png PICTURE_WIDTH=1200 \
 	    $(KLAYOUT) -zz -r flow/floorplan_picture.py > $(FLOW_BUILD)/logs/patch_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/patch_picture.log; exit 1; }
 	tail -1 $(FLOW_BUILD)/logs/patch_picture.log
@@ -500,7 +562,7 @@ footprint-check-fails:
 .PHONY: spare-check spare-check-placed spare-check-fails
 SPARE_CHECK = python3 scripts/check_spares.py
 # the final layout of the functional ECO is checked against its patch
-SPARE_PATCH = $(if $(filter 10_functional_eco,$(FINAL_STAGE)),--patch $(ECO_PATCH))
+SPARE_PATCH = $(if $(filter 10_functional_eco,$(FINAL_STAGE)),--patch $(ECO_SPARE_PATCH))
 spare-check: $(FINAL_DEF) $(call content,flow/spare_plan.tcl scripts/check_spares.py)
 	mkdir -p $(REPORTS)
 	$(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree $(SPARE_PATCH) > $(REPORTS)/spare_check.txt \
@@ -527,7 +589,7 @@ spare-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 .PHONY: spare-check-patch-fails
 spare-check-patch-fails: $(FINAL_DEF)
 	awk -F'\t' 'NR == FNR { if ($$1 == "use" && $$4 != "SDFHx1" && left == "") left = $$2; next } $$2 != left' \
-	    $(ECO_PATCH) $(ECO_PATCH) > $(FLOW_BUILD)/faulty_patch.tsv
+	    $(ECO_SPARE_PATCH) $(ECO_SPARE_PATCH) > $(FLOW_BUILD)/faulty_patch.tsv
 	if $(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree --patch $(FLOW_BUILD)/faulty_patch.tsv \
 	    > $(REPORTS)/spare_check_patch_faulty.txt; then echo "spare-cell check passed a faulty patch"; exit 1; fi
 	grep '^FAIL' $(REPORTS)/spare_check_patch_faulty.txt | head -3
@@ -557,11 +619,11 @@ stage-slack: $(VIEWS)/$(TOP).lef $(FLOW_SDC) $(call content,flow/stage_slack.tcl
 # the layout checks of sign-off on the final DEF and GDS
 layout-check: $(FINAL_DEF) $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing \
-	    --out build/signoff/layout_check$(GRADE_SUFFIX) -j 8
+	    --out build/signoff/layout_check$(VARIANT_SUFFIX) -j 8
 
 # project checks that the sign-off command doesn't make
 CHECKS_LANES := 4
-CHECKS_BUILD := build/checks$(GRADE_SUFFIX)
+CHECKS_BUILD := build/checks$(VARIANT_SUFFIX)
 include tools/checks.mk
 
 own-checks: check-loop check-vt check-scan xcheck
@@ -601,24 +663,47 @@ release-layout:
 
 # the 1 GHz grade in CI: its design description and bench, the flow's gates, equivalence, the choice loop and the
 # spare cells of its placed layout
-.PHONY: test-grade-1000
+.PHONY: test-grade-1000 test-eco
 test-grade-1000:
 	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop spare-check-placed
 
+# the ECO in CI: the patch on a copy, the function checks of both grades' ECO configurations, and the ECO stage
+# on the base layout of each grade with the frozen check of sign-off
+test-eco: eco-copy eco-copy-fails
+	$(MAKE) ECO=errctl function
+	$(MAKE) GRADE=1000 ECO=errctl function
+	$(MAKE) eco-layout
+	$(MAKE) GRADE=1000 eco-layout
+	$(MAKE) ECO=errctl eco-frozen
+	$(MAKE) GRADE=1000 ECO=errctl eco-frozen
+
+.PHONY: eco-frozen
+eco-frozen: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff/frozen$(VARIANT_SUFFIX) -j 4
+
 # continuous integration: the README's test command
 test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails \
-    spare-check-placed spare-check-fails test-grade-1000
+    spare-check-placed spare-check-fails test-grade-1000 test-eco
 
-# the whole sign-off: every result rebuilt from the sources, then the sign-off command and the own checks
-# SIGNOFF_RUN_ARGS=--record renews the grade's row of runs/signoff.csv
+# The whole sign-off of the release, the ERRCTL ECO: the base layout with its GDS and views, the ECO's copy and
+# layout, then the ECO configuration's run and every own check on the ECO layout. make signoff-base signs off the
+# base configuration instead. SIGNOFF_RUN_ARGS=--record renews the configuration's rows of runs/signoff.csv.
+.PHONY: signoff-base signoff-run
 SIGNOFF_RUN_ARGS ?=
-# the scan chains are those of the start layout, which the patch leaves as they are
+signoff: eco-copy
+	$(MAKE) ECO= gds views
+	$(MAKE) ECO=errctl signoff-run
+
+signoff-base:
+	$(MAKE) ECO= signoff-run
+
+# the scan chains are those of the base layout, which the ECO leaves as they are
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    CHECKS_SCAN_REPORT=$(ECO_START_BUILD)/scan_chains.txt
-signoff: $(SYNTH_NETLIST) handoff
+    CHECKS_SCAN_REPORT=$(BASE_BUILD)/scan_chains.txt CHECKS_RTL=$(dir $(DESIGN_JSON))rtl
+SIGNOFF_LAYOUT_CHECKS := floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check spare-check
+signoff-run: $(SYNTH_NETLIST) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	$(MAKE) floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check spare-check \
-	    eco-checks || status=1; \
+	$(MAKE) $(SIGNOFF_LAYOUT_CHECKS) $(if $(ECO),eco-checks) || status=1; \
 	$(MAKE) $(SIGNOFF_FINAL_CHECKS) own-checks || status=1; \
 	exit $$status

@@ -1,24 +1,25 @@
 Kodiak-RDOQ integration
 =======================
 
-``kodiak_rdoq`` is a flat hard macro of 203.31 x 135.54 um on ASAP7, and each encoder core of the SoC
-instantiates one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline
-with the same pins. This is release 1.4, which adds the ``ERRCTL`` register to release 1.3 by a metal-only ECO on
-the layouts of both grades (section *Release 1.4 change*). Each grade is handed over as GDS, a LEF abstract, Liberty
-views at the slow (SS) and fast (FF) corners, the gate netlist, the extracted parasitics and an SDC for each mode
-(``func`` and ``shift``) and corner. ``make handoff`` writes the whole set of the 850 MHz grade into
-``build/handoff/``, and ``make GRADE=1000 handoff`` that of the 1 GHz grade into ``build/handoff_1000/``. The LEF and
-the two Liberty views of each grade are also kept in the repository, in ``handoff/`` (850 MHz) and
-``handoff/1000/`` (1 GHz), written from the ECO layouts. ``make handoff-views``, with ``GRADE=1000`` for the 1 GHz
-grade, refreshes them and the pin table below from a build, and sign-off fails when they differ from the views of
-the layout it judges. The two grades' LEF abstracts are identical, and ``make footprint-check`` compares them, so the
-placement, pins, layers and supply given below hold for both grades. The abstract is the same as in releases 1.1
-to 1.3, and ``make footprint-check-release`` compares each grade's committed LEF with the one committed in release
-1.3.
+``kodiak_rdoq`` is a flat hard macro of 203.31 x 135.54 um on ASAP7, and each encoder core of the SoC instantiates
+one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the same
+pins. This is release 1.5, the ``ERRCTL`` ECO: the layouts of release 1.3 (the base design, register map revision 1)
+with the ``ERRCTL`` register (revision 2) added on spare cells and metal alone in both grades (section *ERRCTL
+change*). Its layouts are those of release 1.4. Each grade is handed over as GDS, a LEF abstract, Liberty views at
+the slow (SS) and fast (FF) corners, the gate netlist, the extracted parasitics and an SDC for each mode (``func``
+and ``shift``) and corner. ``make eco-handoff`` builds the base layout and the ECO layout and writes the whole set
+of the 850 MHz grade into ``build/handoff_errctl/``, and ``make GRADE=1000 eco-handoff`` that of the 1 GHz grade
+into ``build/handoff_1000_errctl/``. The LEF and the two Liberty views of each grade are also kept in the
+repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz), written from the ECO layouts. ``make ECO=errctl
+handoff-views``, with ``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table below from a build, and
+the ECO's sign-off fails when they differ from the views of the layout it judges. The two grades' LEF abstracts are
+identical, and ``make footprint-check`` compares them, so the placement, pins, layers and supply given below hold
+for both grades. The abstract is the same as in releases 1.1 to 1.4, and ``make ECO=errctl footprint-check-base``
+compares each grade's ECO LEF with its base layout's.
 
-Unless a figure names another run, the figures of this document come from the views check and the view writer
-run on the two layouts of release 1.4, the layouts that the views in ``handoff/`` and ``handoff/1000/`` were
-written from. Where the grades differ, both figures are given.
+Unless a figure names another run, the figures of this document come from the views check and the view writer run on
+the two layouts of release 1.4, which release 1.5 keeps, the layouts that the views in ``handoff/`` and
+``handoff/1000/`` were written from. Where the grades differ, both figures are given.
 
 Placement
 ---------
@@ -181,7 +182,7 @@ Software sequence
    ``ERRCTL.stop_on_error``, to let the waiting block start.
 #. ``lite_rst_n`` clears ``CTRL`` and ``ERRCTL`` but not the tables, so after it repeat steps 2 and 3.
 
-``ERRCTL`` exists from release 1.4 on (section *Release 1.4 change*). The registers and the outcome of accesses that
+``ERRCTL`` exists in the ECO build, from release 1.4 on (section *ERRCTL change*). The registers and the outcome of accesses that
 meet are tabled in the interface description, sections *Registers*, *Reset behaviour* and *Contention*, and the
 specification, section *Starting and stopping*, gives the stop and the restart cycle by cycle.
 
@@ -677,16 +678,16 @@ come from the scan stitching of each layout and are the same in both grades.
      - 77
 
 The chains hold 9,819 flip-flops in all: the 9,705 of the design and the 114 spare flip-flops (110 on ``clk``
-chains, 4 on the ``lite_clk`` chain). In release 1.4 one of the ``lite_clk`` spares holds ``ERRCTL.stop_on_error``,
-and the chains are those of release 1.3. In the ``shift`` mode both clocks run at 100 MHz.
+chains, 4 on the ``lite_clk`` chain). In the ECO layouts one of the ``lite_clk`` spares holds
+``ERRCTL.stop_on_error``, and the chains are those of the base layouts. In the ``shift`` mode both clocks run at 100 MHz.
 
 Spare cells
 -----------
 
 Each grade's layout holds 1,214 spare cells for a metal-only ECO: 55 clusters of 22 cells, and 4 more flip-flops
-on ``lite_clk``, 148.2 um2 in all (specification, section *Spare cells*, gives the plan and its reasons). In release
-1.4, 31 of them in each grade carry the ``ERRCTL`` change (section *Release 1.4 change*), and the other 1,183 carry
-no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
+on ``lite_clk``, 148.2 um2 in all (specification, section *Spare cells*, gives the plan and its reasons). In the
+ECO layouts, 31 of them in each grade carry the ``ERRCTL`` change (section *ERRCTL change*), and the other 1,183
+carry no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
 18.9 j um, one cluster at each grid point outside the SRAM macros (the level banks cover 8 of the 63 points), in
 the same places in both grades. A cluster is named by its grid row and column, ``spare_r<j>c<k>``, and its cells
 ``spare_r<j>c<k>_<cell>_<n>``, for instance ``spare_r3c4_nand2x1_0``; ``build/flow/spare_clusters.txt`` (written by
@@ -723,32 +724,33 @@ An ECO uses them so:
 * Timing repair on the change uses the clusters' buffers (BUFx2 and BUFx4) and inverters by hand, since the
   flow's own repair would add new cells.
 * Clear dont_touch on the cells taken, and route only the nets that changed. The base layers stay as they are.
-* Write the hand-off set again after the change (``make handoff``). The hand-off SDCs count the port budgets from
+* Write the hand-off set again after the change (``make eco-handoff``). The hand-off SDCs count the port budgets from
   a reference register on the routed tree, which may be a spare flip-flop.
 
-The hand-off set of release 1.4 was written again from the ECO layouts. In it the ``shift`` reference of the 1 GHz
+The hand-off set of releases 1.4 and 1.5 was written again from the ECO layouts. In it the ``shift`` reference of the 1 GHz
 grade at SS is still a spare flip-flop (``spare_r3c5_sdfhx1_clk_1``).
 
 ``make spare-check`` reads the final layout and its netlist and checks the plan: every cluster present with its
 mix, every spare flip-flop clocked from its tree and on a chain, and none in a placement blockage. It reads the
-patch of the final layout as well (``flow/patches/errctl_850.tsv``, or ``errctl_1000.tsv`` with ``GRADE=1000``).
+patch of an ECO layout as well (``eco/errctl_850.tsv``, or ``eco/errctl_1000.tsv`` with ``GRADE=1000``).
 Every spare that the patch uses must be connected as the patch says, every other spare input must be tied, and no
 other spare output may be loaded (a flip-flop's output only on its chain). It reports count and area by kind and by
 region, and the spares in use by the patch and those left.
 
-Release 1.4 change
-------------------
+ERRCTL change
+-------------
 
-Release 1.4 adds ``ERRCTL`` at 0x014 (RW, cleared by ``lite_rst_n``). Its bit 0, ``stop_on_error``, stops the
-stream at a framing error. While the bit and ``STATUS.framing_error`` are both 1, no block starts after the
-erroneous one. This makes the register map revision 2, with ``ID`` unchanged. A revision 1 part (release 1.3 and
+The ECO adds ``ERRCTL`` at 0x014 (RW, cleared by ``lite_rst_n``). Its bit 0, ``stop_on_error``, stops the stream at
+a framing error. While the bit and ``STATUS.framing_error`` are both 1, no block starts after the erroneous one.
+This makes the register map revision 2, with ``ID`` unchanged. A revision 1 part (the base design, release 1.3 and
 earlier) answers a read of 0x014 with SLVERR, and a processor that takes a read error response as an external abort
 faults in the probe itself, so a driver that probes for ``ERRCTL`` needs an SoC that returns error responses to
 software.
 
-The change was made on the layouts of release 1.3 of both grades with spare cells and metal alone.
-``scripts/eco_patch.py`` builds it from registers and ports that both layouts keep and writes one patch for each
-grade, ``flow/patches/errctl_850.tsv`` and ``flow/patches/errctl_1000.tsv``. A patch names each spare it uses, the
+The RTL and bench change is ``eco/errctl.patch``, which ``make eco-copy`` applies to a copy of ``rtl/`` and ``tb/``
+in ``build/eco/errctl/``; ``rtl/`` itself stays the base design. On the layouts the change is made with spare cells
+and metal alone. ``scripts/eco_patch.py`` builds it from registers and ports that both base layouts keep and writes
+one patch for each grade, ``eco/errctl_850.tsv`` and ``eco/errctl_1000.tsv``. A patch names each spare it uses, the
 new net of each pin and the pins cut from their old nets. The 30 gates are taken from the nearest free spares, from
 seven clusters near the register slave and the writer (eight in the 1 GHz grade), and a gate that stands in for
 a smaller one keeps its unused inputs tied. ``stop_on_error`` is held by ``spare_r6c4_sdfhx1_lite_clk_1``, a
@@ -800,34 +802,39 @@ following (``make spare-check``).
      - 31
      - 1,183
 
-The ECO stage starts from release 1.3's layout, rebuilt from its commit. ``make eco-start`` rebuilds the layout of
-commit a8b9313 into ``build/release/a8b9313/850/`` (``build/release/a8b9313/1000/`` with ``GRADE=1000``).
-``make functional-eco`` applies the grade's patch to it and routes again only the nets that the patch touches, and
-``make finish`` writes the final layout from that stage. The change is checked by the following targets, all of
-which ``make signoff`` runs.
+The base layout of each grade is the one that ``make`` builds from the sources, which is release 1.3's layout bit
+for bit. ``make eco-layout`` builds it into ``build/flow/`` (``build/flow_1000/`` with ``GRADE=1000``) and then the
+ECO layout into ``build/eco/errctl/flow/`` (``flow_1000/``): the ECO stage writes the grade's patch again from the
+base layout, fails when it differs from the committed one, applies it and routes again only the nets that it
+touches, and the final layout is written from that stage. The base build folder is left as it is. ``make ECO=errctl
+TARGET`` runs any later target (``gds``, ``views``, ``handoff``, the checks) on the ECO layout. The change is
+checked by the following targets, all of which ``make signoff`` runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Check
-   * - ``make eco-patch-check``
-     - writes the patch again from the start layout and fails when it differs from the committed patch
-   * - ``make spare-check``
-     - checks the spares of the final layout against the patch (section *Spare cells*)
-   * - ``make spare-check-patch-fails``
-     - shows that the spare check rejects the final layout against a patch with one of its spare gates left out
-   * - ``make footprint-check-release``
-     - compares the grade's committed LEF with the one committed in release 1.3
-   * - ``make mask-list``
-     - lists the GDS layers whose shapes differ from those of release 1.3's GDS, and fails on a moved cell or on
-       a layer that is neither metal nor via
-   * - ``make mask-list-fails``
+   * - ``make ECO=errctl spare-check``
+     - checks the spares of the ECO layout against the patch (section *Spare cells*)
+   * - ``make ECO=errctl spare-check-patch-fails``
+     - shows that the spare check rejects the ECO layout against a patch with one of its spare gates left out
+   * - ``make ECO=errctl footprint-check-base``
+     - compares the ECO layout's LEF with the base layout's
+   * - ``make ECO=errctl mask-list``
+     - lists the GDS layers whose shapes differ from those of the base layout's GDS, and fails on a moved cell or
+       on a layer that is neither metal nor via
+   * - ``make ECO=errctl mask-list-fails``
      - shows that the mask list rejects a GDS with a cell moved and a shape on the Active layer
+   * - ``make eco-copy-fails``
+     - shows that the RTL patch does not apply to sources with one changed line
 
-The sign-off configuration of each grade holds the final layout to the start layout in its ``[frozen]`` table.
-It keeps the base layers, ports, pins, pin order, outline and clock tree of release 1.3 and leaves V7, M8, V8 and
-M9 unchanged, and the frozen check passes in both grades with the following figures.
+The ECO has a sign-off configuration of its own in each grade (``signoff/kodiak_rdoq_errctl.toml``,
+``signoff/kodiak_rdoq_1000_errctl.toml``), with the grade's limits, the copy's design description and the ERRCTL
+bench. Its ``[frozen]`` table holds the ECO layout to the base layout: it keeps the base layers, ports, pins, pin
+order, outline and clock tree and leaves V7, M8, V8 and M9 unchanged. Its goals are the ECO's own targets (no cell
+added, removed, moved or resized, and hold of at least +12.4 ps at FF). The frozen check passes in both grades with
+the following figures.
 
 .. list-table::
    :header-rows: 1
@@ -842,11 +849,11 @@ M9 unchanged, and the frozen check passes in both grades with the following figu
      - 70
      - 68
 
-``make mask-list`` compares the GDS of the final layout with that of the rebuilt start layout, layer by layer. In
+``make ECO=errctl mask-list`` compares the GDS of the ECO layout with that of the base layout, layer by layer. In
 both grades every cell placement is identical (169,252 in the 850 MHz layout and 175,065 in the 1 GHz layout), and
 13 masks differ, M1 to M7 and V1 to V6. Every other layer, the base layers and V7 to M9 included, is unchanged. The
-shape counts of the changed layers are the following (``build/flow/reports/mask_list.txt`` and
-``build/flow_1000/reports/mask_list.txt``).
+shape counts of the changed layers are the following (``build/eco/errctl/flow/reports/mask_list.txt`` and
+``build/eco/errctl/flow_1000/reports/mask_list.txt``).
 
 .. list-table::
    :header-rows: 1

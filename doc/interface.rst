@@ -149,9 +149,10 @@ Registers
 
 The AXI4-Lite slave decodes a 4 KB window on ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
 
-This is revision 2 of the register map, which adds ``ERRCTL``. ``ID`` is the same in both revisions, so software
-that needs to know whether ``ERRCTL`` exists reads it. Revision 1 answers that read with SLVERR, revision 2 with
-OKAY. Offsets 0x00C and 0x010 are not mapped.
+This is revision 2 of the register map, which adds ``ERRCTL``. The base design in ``rtl/`` implements revision 1,
+and the release, the ``ERRCTL`` ECO built from a copy of the sources with ``eco/errctl.patch`` applied, implements
+revision 2. ``ID`` is the same in both revisions, so software that needs to know whether ``ERRCTL`` exists reads
+it. Revision 1 answers that read with SLVERR, revision 2 with OKAY. Offsets 0x00C and 0x010 are not mapped.
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,13 @@ either grade drops into the same place of the SoC's floorplan.
 This document fixes every rule that the RTL, the reference model in ``model/`` and the testbench share. The
 ports and registers are tabled in the interface description.
 
+Two builds share this document. The RTL in ``rtl/`` is the base design, which implements register map revision 1
+and has no ``ERRCTL``: a framing error only sets ``STATUS.framing_error``. The release is the ``ERRCTL`` ECO, a copy
+of the sources with ``eco/errctl.patch`` applied, which implements revision 2, and its layout is the base layout
+changed on spare cells and metal alone. What this document says of ``ERRCTL`` holds for the ECO build only. The
+reference model gives revision 1 by default and revision 2 with ``stop_on_error`` set (``rdoq_run
+--stop-on-error``).
+
 Parameters
 ----------
 

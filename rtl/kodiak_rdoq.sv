@@ -55,8 +55,6 @@ module kodiak_rdoq #(
   logic                     enable;
   logic                     idle;
   logic                     framing_error;
-  logic                     stop_on_error;
-  logic                     error_status;
   logic                     core_reset;
   logic                     table_request;
   logic [4:0]               table_index;
@@ -154,8 +152,6 @@ module kodiak_rdoq #(
     .axil_rdata         (axil_rdata),
     .axil_rresp         (axil_rresp),
     .enable             (enable),
-    .stop_on_error      (stop_on_error),
-    .error_status       (error_status),
     .idle               (idle),
     .framing_error      (framing_error),
     .core_reset         (core_reset),
@@ -187,8 +183,6 @@ module kodiak_rdoq #(
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (enable),
-    .stop_on_error     (stop_on_error),
-    .error_status      (error_status),
     .res_tvalid        (res_tvalid),
     .res_tready        (res_tready),
     .res_tdata         (res_tdata),

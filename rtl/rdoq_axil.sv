@@ -23,8 +23,6 @@ module rdoq_axil #(
   output logic [1:0]  axil_rresp,
 
   output logic        enable,
-  output logic        stop_on_error,
-  output logic        error_status,
   input  logic        idle,
   input  logic        framing_error,
   input  logic        core_reset,
@@ -63,14 +61,12 @@ module rdoq_axil #(
   logic [15:0] data_q;
   logic [1:0]  strobe_q;
   logic        enable_q;
-  logic        stop_on_error_q;
   logic        framing_error_q;
   logic        request_q;
 
   logic        is_id;
   logic        is_ctrl;
   logic        is_status;
-  logic        is_errctl;
   logic        is_table;
   logic        status_clear;
   logic        table_start;
@@ -80,10 +76,9 @@ module rdoq_axil #(
   assign is_id = addr_q == 10'h000;
   assign is_ctrl = addr_q == 10'h001;
   assign is_status = addr_q == 10'h002;
-  assign is_errctl = addr_q == 10'h005;
   assign is_table = addr_q[9:5] == 5'b00010 && addr_q[4:0] < 5'd26;
   assign table_start = is_table && idle && !enable_q && !core_reset;
-  assign write_error = (is_status && core_reset) || (is_table && !table_start) || !(is_id || is_ctrl || is_status || is_errctl || is_table);
+  assign write_error = (is_status && core_reset) || (is_table && !table_start) || !(is_id || is_ctrl || is_status || is_table);
   assign status_clear = state_q == WRITE_DECODE && is_status && !core_reset && strobe_q[0] && data_q[1];
 
   // one access at a time, a write ahead of a read offered in the same cycle
@@ -98,7 +93,6 @@ module rdoq_axil #(
       rresp_error_q <= 1'b0;
       request_q <= 1'b0;
       enable_q <= 1'b0;
-      stop_on_error_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -122,9 +116,6 @@ module rdoq_axil #(
           bresp_error_q <= write_error;
           if (is_ctrl && strobe_q[0]) begin
             enable_q <= data_q[0];
-          end
-          if (is_errctl && strobe_q[0]) begin
-            stop_on_error_q <= data_q[0];
           end
           if (table_start) begin
             state_q <= TABLE_REQUEST;
@@ -176,7 +167,7 @@ module rdoq_axil #(
 
         READ_DECODE: begin
           rvalid_q <= 1'b1;
-          rresp_error_q <= !is_id && !is_ctrl && !is_errctl && (core_reset || !(is_status || is_table));
+          rresp_error_q <= !is_id && !is_ctrl && (core_reset || !(is_status || is_table));
           state_q <= READ_RESPONSE;
         end
 
@@ -216,9 +207,6 @@ module rdoq_axil #(
       if (is_ctrl) begin
         rdata_q <= {31'd0, enable_q};
       end
-      if (is_errctl) begin
-        rdata_q <= {31'd0, stop_on_error_q};
-      end
       if (is_status && !core_reset) begin
         rdata_q <= {30'd0, framing_error_q, idle};
       end
@@ -249,8 +237,6 @@ module rdoq_axil #(
   assign axil_rdata = rdata_q;
 
   assign enable = enable_q;
-  assign stop_on_error = stop_on_error_q;
-  assign error_status = framing_error_q;
   assign table_request = request_q;
   assign table_index = addr_q[4:0];
   assign table_write_data = data_q;

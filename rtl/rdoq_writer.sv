@@ -2,8 +2,6 @@ module rdoq_writer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
-  input  logic         stop_on_error,
-  input  logic         error_status,
 
   input  logic         res_tvalid,
   output logic         res_tready,
@@ -56,7 +54,6 @@ module rdoq_writer (
   logic         block_end;
   logic         tlast_early;
   logic         tlast_missing;
-  logic         stopped;
   logic         in_block_next;
   logic         dropping_next;
   logic [6:0]   new_mask;
@@ -80,9 +77,6 @@ module rdoq_writer (
   assign tlast_early = store & res_tlast & ~(in_block_q & count_last);
   assign tlast_missing = store & in_block_q & count_last & ~res_tlast;
   assign block_accepted = store & ~in_block_q;
-  // stop on a framing error: from the cycle of the erroneous beat, through the two cycles of the held pulse, until
-  // software clears STATUS.framing_error or ERRCTL.stop_on_error
-  assign stopped = stop_on_error & (error_status | error_pulse_q | tlast_early | tlast_missing);
   // beats less one, the shift wraps to zero for a 32x32 block
   assign new_mask = (7'd2 << ({1'b0, res_tuser[1:0]} + {1'b0, res_tuser[3:2]})) - 7'd1;
 
@@ -156,7 +150,7 @@ module rdoq_writer (
       beat_valid_q <= beat_valid_next;
       beat_slot_q <= beat_slot_next;
       full_q <= full_next;
-      ready_q <= dropping_next | ((~beat_valid_next | ~full_next[beat_slot_next]) & (in_block_next | (enable & ~stopped)));
+      ready_q <= dropping_next | ((~beat_valid_next | ~full_next[beat_slot_next]) & (in_block_next | enable));
     end
   end
 

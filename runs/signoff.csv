@@ -8,14 +8,14 @@ kodiak_rdoq,core_area_um2,26829.4
 kodiak_rdoq,die_area_um2,27556.6
 kodiak_rdoq,excepted_endpoints,0
 kodiak_rdoq,exceptions,2
-kodiak_rdoq,hold_slack_ns,0.016902
+kodiak_rdoq,hold_slack_ns,0.017044
 kodiak_rdoq,latency_cycles_over_target,-6
 kodiak_rdoq,period_ns,1.176
-kodiak_rdoq,power_mw,57.2053
+kodiak_rdoq,power_mw,57.204
 kodiak_rdoq,setup_slack_ns,0.031781
-kodiak_rdoq,synth_cells,64443
-kodiak_rdoq,timed_endpoints,42252
-kodiak_rdoq,wire_length_um,520597
+kodiak_rdoq,synth_cells,64187
+kodiak_rdoq,timed_endpoints,42250
+kodiak_rdoq,wire_length_um,519691
 kodiak_rdoq_1000,bench_block_cycles,256
 kodiak_rdoq_1000,bench_lanes,4
 kodiak_rdoq_1000,bench_latency_cycles,274
@@ -28,8 +28,42 @@ kodiak_rdoq_1000,exceptions,2
 kodiak_rdoq_1000,hold_slack_ns,0.017218
 kodiak_rdoq_1000,latency_cycles_over_target,-6
 kodiak_rdoq_1000,period_ns,1
-kodiak_rdoq_1000,power_mw,62.686
-kodiak_rdoq_1000,setup_slack_ns,0.033331
-kodiak_rdoq_1000,synth_cells,68130
-kodiak_rdoq_1000,timed_endpoints,42252
-kodiak_rdoq_1000,wire_length_um,533602
+kodiak_rdoq_1000,power_mw,62.685
+kodiak_rdoq_1000,setup_slack_ns,0.033718
+kodiak_rdoq_1000,synth_cells,68035
+kodiak_rdoq_1000,timed_endpoints,42250
+kodiak_rdoq_1000,wire_length_um,532697
+kodiak_rdoq_1000_errctl,bench_block_cycles,256
+kodiak_rdoq_1000_errctl,bench_lanes,4
+kodiak_rdoq_1000_errctl,bench_latency_cycles,274
+kodiak_rdoq_1000_errctl,block_cycles_over_target,0
+kodiak_rdoq_1000_errctl,cell_area_um2,10961.6
+kodiak_rdoq_1000_errctl,core_area_um2,26829.4
+kodiak_rdoq_1000_errctl,die_area_um2,27556.6
+kodiak_rdoq_1000_errctl,excepted_endpoints,0
+kodiak_rdoq_1000_errctl,exceptions,2
+kodiak_rdoq_1000_errctl,hold_slack_ns,0.017218
+kodiak_rdoq_1000_errctl,latency_cycles_over_target,-6
+kodiak_rdoq_1000_errctl,period_ns,1
+kodiak_rdoq_1000_errctl,power_mw,62.686
+kodiak_rdoq_1000_errctl,setup_slack_ns,0.033331
+kodiak_rdoq_1000_errctl,synth_cells,68130
+kodiak_rdoq_1000_errctl,timed_endpoints,42252
+kodiak_rdoq_1000_errctl,wire_length_um,533602
+kodiak_rdoq_errctl,bench_block_cycles,256
+kodiak_rdoq_errctl,bench_lanes,4
+kodiak_rdoq_errctl,bench_latency_cycles,274
+kodiak_rdoq_errctl,block_cycles_over_target,0
+kodiak_rdoq_errctl,cell_area_um2,10602.9
+kodiak_rdoq_errctl,core_area_um2,26829.4
+kodiak_rdoq_errctl,die_area_um2,27556.6
+kodiak_rdoq_errctl,excepted_endpoints,0
+kodiak_rdoq_errctl,exceptions,2
+kodiak_rdoq_errctl,hold_slack_ns,0.016902
+kodiak_rdoq_errctl,latency_cycles_over_target,-6
+kodiak_rdoq_errctl,period_ns,1.176
+kodiak_rdoq_errctl,power_mw,57.2053
+kodiak_rdoq_errctl,setup_slack_ns,0.031781
+kodiak_rdoq_errctl,synth_cells,64443
+kodiak_rdoq_errctl,timed_endpoints,42252
+kodiak_rdoq_errctl,wire_length_um,520597

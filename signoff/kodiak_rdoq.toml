@@ -1,4 +1,4 @@
-# the 850 MHz grade: its limits, design description, core clock SDC, build and committed views
+# the 850 MHz grade, base design (register map revision 1): its limits, design description, core clock SDC and build
 include = ["signoff/kodiak_rdoq.limits.toml", "signoff/kodiak_rdoq_shared.toml"]
 design = "design.json"
 
@@ -6,14 +6,6 @@ design = "design.json"
 synth = "build/flow/synth/kodiak_rdoq.v"
 def = "build/flow/final.def"
 gds = "build/flow/kodiak_rdoq.gds"
-
-# release 1.4: ERRCTL added on release 1.3's layout, rebuilt from its commit (make eco-start), with spare cells and
-# metal alone
-[frozen]
-start = "build/release/a8b9313/850/build/flow/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only functional ECO on the spare cells of release 1.3; the power grid's top layers stay as they are"
 
 [[mode]]
 name = "func"
@@ -23,16 +15,5 @@ sdc = ["constraints/clocks_850.sdc", "constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the hand-off views committed in handoff/ are those of the layout just built (make handoff-views)
-[[rebuilt]]
-committed = "handoff/kodiak_rdoq.lef"
-built = "build/flow/views/kodiak_rdoq.lef"
-
-[[rebuilt]]
-committed = "handoff/kodiak_rdoq_ss.lib"
-built = "build/flow/views/kodiak_rdoq_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/kodiak_rdoq_ff.lib"
-built = "build/flow/views/kodiak_rdoq_ff.lib"
-
+# the views committed in handoff/ are those of the ERRCTL ECO's layout, so signoff/kodiak_rdoq_errctl.toml
+# compares them with its build

@@ -33,11 +33,3 @@ reason = "the slave decodes word addresses, and every register field lies in bit
 [[goal]]
 figure = "power_mw"
 max = 70
-
-# release 1.4: a second bench for the stop at framing errors (ERRCTL), its register access and its gate timing
-# against CTRL.enable, on small blocks of the framing case. Its four runs take well under a second.
-[[extra_bench]]
-top = "kodiak_rdoq_errctl_tb"
-files = ["tb/kodiak_rdoq_errctl_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=stop", "+test=timing", "+test=resets", "+test=random +seed=1"]

@@ -1,4 +1,0 @@
--y rtl
--y tb/models
-+libext+.sv
-tests/xcheck/xcheck_tb.sv
