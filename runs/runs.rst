@@ -6,7 +6,8 @@ specification's uncertainty, and hold slack is the worst over the corners, which
 (FF) one. Before the clock tree both use ideal clocks. Overflow counts global-route gcell edges over their real
 track capacity, and DRC counts the judged markers of the sign-off command's DRC in its sampled windows. Area is
 standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures of
-each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
+each configuration: the base design of each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz,
+release 1.3's runs) and its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``).
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,26 @@ each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz).
      - 10,603 (10,455)
    * - `Release 1.4: ERRCTL by a metal-only ECO <11_release_1_4.rst>`_, clean checkout, whole sign-off with ``--record`` and release run, 1 GHz
      - a509a60
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +33.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 79,843 (78,629)
+     - 10,962 (10,813)
+   * - `Release 1.5: the ERRCTL ECO from the working tree <12_release_1_5.rst>`_, clean checkout, ECO configuration's whole sign-off with ``--record`` and release run, 850 MHz
+     - 485d41e
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +31.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 76,160 (74,946 without the spares)
+     - 10,603 (10,455)
+   * - `Release 1.5: the ERRCTL ECO from the working tree <12_release_1_5.rst>`_, clean checkout, ECO configuration's whole sign-off with ``--record`` and release run, 1 GHz
+     - 485d41e
      - GDS, whole sign-off and ``--release`` (PASS)
      - +33.3
      - 0
