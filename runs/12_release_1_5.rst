@@ -166,4 +166,4 @@ Release runs
   (coverage and mutants included) and both grades' base layouts to the final stage with the ECO stage and the
   frozen check, so it is above the 20 minutes that CI aims at.
 * The base configurations were not run; release 1.3's whole sign-off and release runs stand for their layouts.
-* Release 1.5 is the commit that adds these records and the README to 485d41e, and changes no design file.
+* Release 1.5 is commit f4b9856, which adds these records and the README to 485d41e and changes no design file.
