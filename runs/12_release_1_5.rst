@@ -164,6 +164,7 @@ Release runs
 * CI (``.ci/run``, ``make test``) on a clean clone of 485d41e with an empty ``HOME``: exit 0 after 1,506 s. It ran
   while both release runs used the machine, and now holds the function checks of both ECO configurations
   (coverage and mutants included) and both grades' base layouts to the final stage with the ECO stage and the
-  frozen check, so it is above the 20 minutes that CI aims at.
+  frozen check, so it is above the 20 minutes that CI aims at. A clean clone of 8d57310 (these records) with an
+  empty ``HOME`` and nothing else running: exit 0 after 1,486 s.
 * The base configurations were not run; release 1.3's whole sign-off and release runs stand for their layouts.
 * Release 1.5 is commit f4b9856, which adds these records and the README to 485d41e and changes no design file.
