@@ -31,6 +31,31 @@ endif
 else
 $(error ECO is empty or errctl, not $(ECO))
 endif
+
+# VARIANT=compact builds the compact derivative: the ERRCTL copy's sources (register map revision 2) synthesized
+# afresh at 850 MHz and laid out in its own smaller outline, with its own pins, spare-cell plan, build folder and
+# sign-off configuration. It too needs the copy (make eco-copy) before make reads its design description.
+VARIANT ?=
+FLOW_PINS := flow/pins.tcl
+FLOW_SPARE_PLAN := flow/spare_plan.tcl
+FLOORPLAN_UTILIZATION := 0.52
+ifeq ($(VARIANT),compact)
+ifneq ($(GRADE)$(ECO),850)
+$(error VARIANT=compact is an 850 MHz build of its own: leave GRADE and ECO unset)
+endif
+DESIGN_JSON := $(ECO_COPY)/design_compact.json
+VARIANT_SUFFIX := _compact
+BASE_BUILD := build/flow_compact
+FLOW_OUTLINE := flow/outline_compact.tcl
+FLOW_PINS := flow/pins_compact.tcl
+FLOW_SPARE_PLAN := flow/spare_plan_compact.tcl
+FLOORPLAN_UTILIZATION := 0.642
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing: make eco-copy writes it)
+endif
+else ifneq ($(VARIANT),)
+$(error VARIANT is empty or compact, not $(VARIANT))
+endif
 SIGNOFF_CONFIG := signoff/kodiak_rdoq$(VARIANT_SUFFIX).toml
 SIGNOFF_THREADS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -88,7 +113,7 @@ $(SDC_DIR)/%.sdc: $(call content,$(CLOCK_SDC) constraints/func.sdc constraints/s
 REPORTS := $(FLOW_BUILD)/reports
 OPENROAD ?= openroad
 
-export FLOW_BUILD FLOW_OUTLINE FLOW_SDC
+export FLOW_BUILD FLOW_OUTLINE FLOW_SDC FLOW_PINS FLOW_SPARE_PLAN
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 
 .PHONY: synth outline floorplan place route reports picture flow-check floorplan-check floorplan-check-fails \
@@ -123,13 +148,13 @@ $(FLOW_BUILD)/logs:
 	mkdir -p $@ $(REPORTS)
 
 $(FLOW_BUILD)/1_floorplan.odb: STAGE_SCRIPT = floorplan.tcl
-$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(call content,$(FLOW_OUTLINE) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl)
+$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(call content,$(FLOW_OUTLINE) flow/setup.tcl flow/floorplan.tcl $(FLOW_PINS) flow/pdn.tcl)
 $(FLOW_BUILD)/2_scan_swap.odb: STAGE_SCRIPT = scan_swap.tcl
 $(FLOW_BUILD)/2_scan_swap.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,flow/scan_swap.tcl)
 $(FLOW_BUILD)/3_place_global.odb: STAGE_SCRIPT = place.tcl
 $(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/2_scan_swap.odb $(call content,flow/place.tcl)
 $(FLOW_BUILD)/3_spares.odb: STAGE_SCRIPT = spares.tcl
-$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_place_global.odb $(call content,flow/spares.tcl flow/spare_plan.tcl)
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_place_global.odb $(call content,flow/spares.tcl $(FLOW_SPARE_PLAN))
 $(FLOW_BUILD)/4_scan_stitch.odb: STAGE_SCRIPT = scan_stitch.tcl
 $(FLOW_BUILD)/4_scan_stitch.odb: $(FLOW_BUILD)/3_spares.odb $(call content,flow/scan_stitch.tcl)
 $(FLOW_BUILD)/5_place_detail.odb: STAGE_SCRIPT = detail_place.tcl
@@ -175,7 +200,7 @@ flow-check: $(FLOW_BUILD)/5_place_detail.odb $(MODE_SDC) $(call content,flow/che
 # in ECO mode the base layout's, whose cells the ECO leaves in place
 floorplan-check: $(BASE_BUILD)/5_place_detail.odb
 	mkdir -p $(REPORTS)
-	python3 scripts/check_floorplan.py --floorplan $(BASE_BUILD)/1_floorplan.def \
+	python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) --floorplan $(BASE_BUILD)/1_floorplan.def \
 	    --placed $(BASE_BUILD)/5_place_detail.def > $(REPORTS)/floorplan_check.txt \
 	    || { grep -E '^FAIL|check:' $(REPORTS)/floorplan_check.txt; exit 1; }
 	tail -1 $(REPORTS)/floorplan_check.txt
@@ -183,7 +208,7 @@ floorplan-check: $(BASE_BUILD)/5_place_detail.odb
 # the floorplan check must reject a layout with planted faults
 floorplan-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 	python3 tests/cases/mutate_floorplan.py $(FLOW_BUILD)/5_place_detail.def $(FLOW_BUILD)/faulty_placed.def
-	if python3 scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/1_floorplan.def \
+	if python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) --floorplan $(FLOW_BUILD)/1_floorplan.def \
 	    --placed $(FLOW_BUILD)/faulty_placed.def > $(REPORTS)/floorplan_check_faulty.txt; then \
 	    echo "floorplan check passed a faulty layout"; exit 1; fi
 	for fault in 'faces east, west expected' 'lies in the pin-edge strip' 'west expected' 'of the M7 tracks'; do \
@@ -260,6 +285,7 @@ $(ECO_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) scripts/eco_design.p
 	    || { cat $(ECO_COPY)/patch.log; exit 1; }
 	! grep -E 'offset|fuzz' $(ECO_COPY)/patch.log
 	python3 scripts/eco_design.py design_1000.json $(ECO_COPY) > $(ECO_COPY)/design_1000.json
+	python3 scripts/eco_design.py design.json $(ECO_COPY) > $(ECO_COPY)/design_compact.json
 	python3 scripts/eco_design.py design.json $(ECO_COPY) > $@
 
 # the copy must not be made from sources that the patch no longer fits
@@ -505,12 +531,14 @@ handoff-sdc-check-fails: $(HANDOFF_SDC_CHECK)/reference_func_ss.tsv
 # the pin map from the LEF, which both grades share
 .PHONY: handoff-views views-check views-check-fails
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib
-HANDOFF_VIEWS_DIR := handoff$(if $(GRADE_SUFFIX),/$(GRADE))
+HANDOFF_VIEWS_DIR := handoff$(if $(VARIANT),/$(VARIANT),$(if $(GRADE_SUFFIX),/$(GRADE)))
 handoff-views: $(VIEWS)/$(TOP).lef
 	mkdir -p $(HANDOFF_VIEWS_DIR)
 	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_VIEWS_DIR)/
+ifeq ($(VARIANT),)
 	python3 scripts/lef_pin_map.py handoff/$(TOP).lef > doc/integration_pins.rst
 	$(MAKE) footprint-check
+endif
 
 # each Liberty view in an empty top against the flat block at its corner
 VIEWS_CHECK := $(FLOW_BUILD)/views_check
@@ -560,16 +588,16 @@ footprint-check-fails:
 # spare cells (specification, section "Spare cells"): the plan's clusters in the final layout and netlist, each
 # spare flip-flop on a tree buffer; spare-check-placed reads the placed layout, before the tree, as CI builds it
 .PHONY: spare-check spare-check-placed spare-check-fails
-SPARE_CHECK = python3 scripts/check_spares.py
+SPARE_CHECK = python3 scripts/check_spares.py --plan $(FLOW_SPARE_PLAN)
 # the final layout of the functional ECO is checked against its patch
 SPARE_PATCH = $(if $(filter 10_functional_eco,$(FINAL_STAGE)),--patch $(ECO_SPARE_PATCH))
-spare-check: $(FINAL_DEF) $(call content,flow/spare_plan.tcl scripts/check_spares.py)
+spare-check: $(FINAL_DEF) $(call content,$(FLOW_SPARE_PLAN) scripts/check_spares.py)
 	mkdir -p $(REPORTS)
 	$(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree $(SPARE_PATCH) > $(REPORTS)/spare_check.txt \
 	    || { cat $(REPORTS)/spare_check.txt; exit 1; }
 	cat $(REPORTS)/spare_check.txt
 
-spare-check-placed: $(FLOW_BUILD)/5_place_detail.odb $(call content,flow/spare_plan.tcl scripts/check_spares.py)
+spare-check-placed: $(FLOW_BUILD)/5_place_detail.odb $(call content,$(FLOW_SPARE_PLAN) scripts/check_spares.py)
 	mkdir -p $(REPORTS)
 	$(SPARE_CHECK) $(FLOW_BUILD)/5_place_detail.def $(FLOW_BUILD)/5_place_detail.v > $(REPORTS)/spare_check_placed.txt \
 	    || { cat $(REPORTS)/spare_check_placed.txt; exit 1; }
@@ -690,9 +718,14 @@ test: model-test function flow-ci own-checks own-checks-fail footprint-check foo
 # base configuration instead. SIGNOFF_RUN_ARGS=--record renews the configuration's rows of runs/signoff.csv.
 .PHONY: signoff-base signoff-run
 SIGNOFF_RUN_ARGS ?=
+ifeq ($(VARIANT),compact)
+signoff: eco-copy
+	$(MAKE) signoff-run
+else
 signoff: eco-copy
 	$(MAKE) ECO= gds views
 	$(MAKE) ECO=errctl signoff-run
+endif
 
 signoff-base:
 	$(MAKE) ECO= signoff-run
@@ -700,7 +733,8 @@ signoff-base:
 # the scan chains are those of the base layout, which the ECO leaves as they are
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST) \
     CHECKS_SCAN_REPORT=$(BASE_BUILD)/scan_chains.txt CHECKS_RTL=$(dir $(DESIGN_JSON))rtl
-SIGNOFF_LAYOUT_CHECKS := floorplan-check clocks-check m7-check views-check handoff-sdc-check footprint-check spare-check
+SIGNOFF_LAYOUT_CHECKS := floorplan-check clocks-check m7-check views-check handoff-sdc-check spare-check \
+    $(if $(VARIANT),,footprint-check)
 signoff-run: $(SYNTH_NETLIST) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \

@@ -132,10 +132,11 @@ keep_out [expr {$level_x - $pin_strip}] $core_lly $level_x [expr {$core_lly + $l
 tapcell -distance 24 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $pin_strip -halo_width_y $halo
 
-# pins: the shapes of release 1.1, which placed them by edge (res_* west; lvl_*, rec_* and cost_* east; axil_*,
-# lite_clk and lite_rst_n north; clk, rst_n and scan_* south) on M6 and M5 at 0.128 um. Every grade keeps them,
-# so that either drops into the same place of the parent's floorplan.
-source [file dirname [info script]]/pins.tcl
+# pins: the kept shapes of FLOW_PINS, by edge (res_* west; lvl_*, rec_* and cost_* east; axil_*, lite_clk and
+# lite_rst_n north; clk, rst_n and scan_* south) on M6 and M5. Both grades keep release 1.1's (flow/pins.tcl), so
+# that either drops into the same place of the parent's floorplan; the compact derivative has them moved onto its
+# outline (flow/pins_compact.tcl).
+source $::env(FLOW_PINS)
 foreach pin $kept_pins {
     lassign $pin name layer x1 y1 x2 y2
     set bpin [odb::dbBPin_create [$block findBTerm $name]]

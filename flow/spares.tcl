@@ -4,7 +4,7 @@
 # floorplan (rows, fixed cells, macros and placement blockages), so both grades get the same places.
 source [file dirname [info script]]/setup.tcl
 load_stage 3_place_global
-source [file dirname [info script]]/spare_plan.tcl
+source $::env(FLOW_SPARE_PLAN)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -7,7 +7,6 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.002
@@ -192,7 +191,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_floorplan(floorplan, lef, check):
+def check_floorplan(floorplan, lef, check, target):
     llx, lly, urx, ury = floorplan.die
     width, height = urx - llx, ury - lly
     check.expect(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -212,9 +211,9 @@ def check_floorplan(floorplan, lef, check):
         elif not master.startswith("TAPCELL"):
             cell_area += area
     utilization = (cell_area + macro_area) / core_area
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"starting utilization {100 * utilization:.2f}% (cells {cell_area:.0f} and macros "
-                 f"{macro_area:.0f} um2 over a core of {core_area:.0f} um2) is 52% +/- 1")
+                 f"{macro_area:.0f} um2 over a core of {core_area:.0f} um2) is {100 * target:.3g}% +/- 1")
 
 
 def check_macros(layout, lef, check):
@@ -408,6 +407,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before the scan swap")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched layout")
     parser.add_argument("--setup", default="flow/setup.tcl", help="the flow's common settings")
+    parser.add_argument("--utilization", type=float, default=0.52, help="planned starting utilization")
     parser.add_argument("--lef", nargs="+", help="LEF files; default the kit's")
     args = parser.parse_args()
 
@@ -421,7 +421,7 @@ def main():
 
     check = Checker()
     floorplan = Def(args.floorplan)
-    check_floorplan(floorplan, lef, check)
+    check_floorplan(floorplan, lef, check, args.utilization)
     layout = Def(args.placed)
     macros = check_macros(layout, lef, check)
     check_keep_outs(layout, lef, macros, check)
