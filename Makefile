@@ -136,6 +136,12 @@ $(SYNTH_NETLIST): $(FLOW_SDC) $(call content,tools/synth.tcl $(DESIGN_JSON) $(RT
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/cell_count.txt
 
+# the compact derivative's pins, moved from the grades' list onto its outline
+.PHONY: pins-compact
+pins-compact:
+	python3 scripts/pin_remap.py flow/pins.tcl --old 203.31 135.54 --new 181.44 120.96 \
+	    --source "flow/pins.tcl for the compact outline (make pins-compact)" > flow/pins_compact.tcl
+
 # the outline is sized once from synthesis and then kept
 outline: $(SYNTH_NETLIST)
 	$(PLACE_ROUTE_COMMAND) flow/size_outline.tcl > $(FLOW_BUILD)/size_outline.log 2>&1
@@ -184,6 +190,19 @@ reports: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/report.tcl flow/pa
 	        f"{area:.0f} um2 over a core of {width * height:.0f} um2)")' \
 	    $(SYNTH_DIR)/synth_area.txt $(FLOW_OUTLINE) > $(REPORTS)/starting_utilization.txt
 	cat $(REPORTS)/starting_utilization.txt $(REPORTS)/*_summary.txt $(REPORTS)/6_route_global_path_groups.txt
+
+# use of each routing layer at global route, and congestion maps of M4 to M7 from the router's guides
+.PHONY: congestion
+CONGESTION_GUIDES := $(FLOW_BUILD)/6_route_global.guide
+congestion: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/congestion.tcl scripts/congestion_map.py)
+	CONGESTION_GUIDES=$(CONGESTION_GUIDES) $(PLACE_ROUTE_COMMAND) flow/congestion.tcl \
+	    > $(FLOW_BUILD)/logs/congestion.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/congestion.log; exit 1; }
+	sed -n '/Final congestion report/,/^Total /p' $(FLOW_BUILD)/logs/congestion.log > $(REPORTS)/congestion_layers.txt
+	grep -E 'GRT-9010|GRT-9011|Total wirelength' $(FLOW_BUILD)/logs/congestion.log >> $(REPORTS)/congestion_layers.txt
+	grep -q '^Total ' $(REPORTS)/congestion_layers.txt
+	python3 scripts/congestion_map.py $(CONGESTION_GUIDES) $(FLOW_BUILD)/6_route_global.def --layers M4 M5 M6 M7 \
+	    --png $(REPORTS)/congestion_map.png >> $(REPORTS)/congestion_layers.txt
+	cat $(REPORTS)/congestion_layers.txt
 
 # the layout at global route, or the final one with PICTURE_STAGE=final
 PICTURE_STAGE ?= 6_route_global
@@ -705,13 +724,20 @@ test-eco: eco-copy eco-copy-fails
 	$(MAKE) ECO=errctl eco-frozen
 	$(MAKE) GRADE=1000 ECO=errctl eco-frozen
 
+# the compact derivative in CI: lock and design description of its configuration, its flow to global route with
+# the flow's gates, equivalence and early sign-off, the congestion report, and the spare cells of its placed layout;
+# its function checks are the ECO copy's, above
+.PHONY: test-compact
+test-compact: eco-copy
+	$(MAKE) VARIANT=compact CI_FUNCTION_CHECKS=lock,design function flow-ci spare-check-placed congestion
+
 .PHONY: eco-frozen
 eco-frozen: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff/frozen$(VARIANT_SUFFIX) -j 4
 
 # continuous integration: the README's test command
 test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails \
-    spare-check-placed spare-check-fails test-grade-1000 test-eco
+    spare-check-placed spare-check-fails test-grade-1000 test-eco test-compact
 
 # The whole sign-off of the release, the ERRCTL ECO: the base layout with its GDS and views, the ECO's copy and
 # layout, then the ECO configuration's run and every own check on the ECO layout. make signoff-base signs off the

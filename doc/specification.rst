@@ -594,6 +594,64 @@ tied low, and with ``scan_en`` low they hold 0.
 Size. 55 clusters of 22 cells and 4 more flip-flops make 1,214 spare cells and about 148 um2, about 1.4% of the
 standard-cell area of either grade.
 
+Compact derivative
+------------------
+
+``kodiak_rdoq_compact`` is the 850 MHz block with register map revision 2 in a smaller outline, for a tighter slot
+in the encoder core. Its RTL is the ``ERRCTL`` copy (the frozen RTL with ``eco/errctl.patch`` applied) synthesized
+afresh, so ``ERRCTL`` is synthesized logic and not spare cells. It has four lanes and the same units, pipeline,
+latency, ports, clocks, constraints, limits and tests as the 850 MHz grade, and every target of that grade holds
+for it. Only the outline, the places that follow from it, the pins' positions along their edges and the spare
+grid differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 850 MHz grade
+     - Compact derivative
+   * - die
+     - 203.31 x 135.54 um, 27,557 um2
+     - 181.44 x 120.96 um, 21,947 um2 (79.6%)
+   * - core
+     - 201.15 x 133.38 um, 26,829 um2
+     - 179.28 x 118.80 um, 21,298 um2
+   * - synthesized cells and macros
+     - 8,986 and 4,985 um2 (revision 1)
+     - 8,690 and 4,985 um2 (revision 2)
+   * - starting utilization
+     - 52.1%
+     - 64.2%
+   * - spare clusters, cells, share of the cell area
+     - 55, 1,214, 1.4%
+     - 51, 1,126, 1.3%
+
+The outline is the largest 3:2 die under 80% of the grades' area whose height is a whole number of row pairs (224
+x 0.54 um) and whose width a whole number of sites (3,360 x 0.054 um). The core margin is 1.08 um, as in the grades.
+
+The floorplan is the grades' one on a smaller core. The residual bank columns keep their places in x (1.536 and
+27.648 um) and the 17 um feed channel between them, and are centred in y from 2.97 to 118.21 um. A column of four
+banks and three 1.08 um gaps is 115.24 um tall, so 1.9 and 1.7 um remain to the core edge, and no row reaches the
+core's west edge beside column A. The level banks stand at x = 145.92 um, at y = 1.104 um (south-east) and 73.056
+um (north-east), with a gap of 25.2 um between them for the level output, the reconstruction queue and the cost
+logic. The lanes fill the 107 um between column B and the level banks' pin strips. Halos, pin-edge strips, the M7
+reservation and the power grid are those of the grades, whose pitches follow the M7 reservation period and not the
+outline.
+
+Pins keep their edge, layer, shape and order. ``flow/pins_compact.tcl`` is generated from the grades' pin list
+(``make pins-compact``): each group of neighbouring pins on an edge moves as one, a group at a corner keeps its
+distance to that corner, and every other group keeps its centre's share of the edge. North and south groups move
+by whole M5 strap periods (10.752 um), so every pin keeps its place between the vertical M5 straps, and east and
+west groups move by whole M6 tracks. The residual pins span 48.0 to 76.6 um on the west edge and the east pins 25.6
+to 72.7 um. The abstract therefore differs from the grades' one, and the derivative needs a slot of its own in the
+parent's floorplan.
+
+The spare grid keeps the share and reach of section *Spare cells* on the smaller core: 9 columns 19.278 um (357
+sites) apart from x = 19.1 um, the middle of the feed channel, and 7 rows 16.74 um (62 rows) apart from y = 10.26
+um, centred on the core. Twelve points fall on the level banks, which leaves 51 clusters of the same mix, with the
+``lite_clk`` flip-flops in the two top-row clusters nearest the ``lite_clk`` pin. Every point of the open
+standard-cell area lies within about 18 um of route of a grid point (``flow/spare_plan_compact.tcl``).
+
 Clocking
 --------
 

@@ -191,14 +191,15 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_floorplan(floorplan, lef, check, target):
+def check_floorplan(floorplan, settings, lef, check, target):
     llx, lly, urx, ury = floorplan.die
     width, height = urx - llx, ury - lly
     check.expect(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"outline {width:.2f} x {height:.2f} um is 3:2 (ratio {width / height:.4f})")
 
-    core = [min(r[0] for r in floorplan.rows), min(r[1] for r in floorplan.rows),
-            max(r[2] for r in floorplan.rows), max(r[1] for r in floorplan.rows) + 0.27]
+    # the core as the floorplan made it: rows are cut beside the macros, so where the bank columns run nearly the
+    # core's height no row reaches its west edge
+    core = [float(settings[name]) for name in ("core_llx", "core_lly", "core_urx", "core_ury")]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = macro_area = 0.0
     for master, _ in floorplan.components.values():
@@ -408,6 +409,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched layout")
     parser.add_argument("--setup", default="flow/setup.tcl", help="the flow's common settings")
     parser.add_argument("--utilization", type=float, default=0.52, help="planned starting utilization")
+    parser.add_argument("--settings", help="the floorplan's settings; default floorplan_settings.tcl beside it")
     parser.add_argument("--lef", nargs="+", help="LEF files; default the kit's")
     args = parser.parse_args()
 
@@ -421,7 +423,12 @@ def main():
 
     check = Checker()
     floorplan = Def(args.floorplan)
-    check_floorplan(floorplan, lef, check, args.utilization)
+    settings_path = args.settings or os.path.join(os.path.dirname(args.floorplan), "floorplan_settings.tcl")
+    settings = read_settings(settings_path)
+    missing = [name for name in ("core_llx", "core_lly", "core_urx", "core_ury") if name not in settings]
+    if missing:
+        sys.exit(f"{settings_path}: no {', '.join(missing)}")
+    check_floorplan(floorplan, settings, lef, check, args.utilization)
     layout = Def(args.placed)
     macros = check_macros(layout, lef, check)
     check_keep_outs(layout, lef, macros, check)
