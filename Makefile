@@ -34,7 +34,7 @@ endif
 
 # VARIANT=compact builds the compact derivative: the ERRCTL copy's sources (register map revision 2) synthesized
 # afresh at 850 MHz and laid out in its own smaller outline, with its own pins, spare-cell plan, build folder and
-# sign-off configuration. It too needs the copy (make eco-copy) before make reads its design description.
+# sign-off configuration. Its design description lies in the copy, which is made first where it is missing.
 VARIANT ?=
 FLOW_PINS := flow/pins.tcl
 FLOW_SPARE_PLAN := flow/spare_plan.tcl
@@ -50,8 +50,12 @@ FLOW_OUTLINE := flow/outline_compact.tcl
 FLOW_PINS := flow/pins_compact.tcl
 FLOW_SPARE_PLAN := flow/spare_plan_compact.tcl
 FLOORPLAN_UTILIZATION := 0.642
-ifeq ($(wildcard $(DESIGN_JSON)),)
-$(error $(DESIGN_JSON) is missing: make eco-copy writes it)
+ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
+$(info $(DESIGN_JSON) is missing: making the ERRCTL copy first)
+$(shell $(MAKE) --no-print-directory VARIANT= eco-copy 1>&2)
+ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
+$(error $(DESIGN_JSON) is still missing after make eco-copy)
+endif
 endif
 else ifneq ($(VARIANT),)
 $(error VARIANT is empty or compact, not $(VARIANT))
@@ -557,6 +561,8 @@ handoff-views: $(VIEWS)/$(TOP).lef
 ifeq ($(VARIANT),)
 	python3 scripts/lef_pin_map.py handoff/$(TOP).lef > doc/integration_pins.rst
 	$(MAKE) footprint-check
+else
+	python3 scripts/lef_pin_map.py $(HANDOFF_VIEWS_DIR)/$(TOP).lef > doc/integration_pins_$(VARIANT).rst
 endif
 
 # each Liberty view in an empty top against the flat block at its corner
@@ -715,10 +721,11 @@ test-grade-1000:
 	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop spare-check-placed
 
 # the ECO in CI: the patch on a copy, the function checks of both grades' ECO configurations, and the ECO stage
-# on the base layout of each grade with the frozen check of sign-off
+# on the base layout of each grade with the frozen check of sign-off. Coverage and mutants run on the 850 MHz
+# configuration alone, since both grades' copies share RTL and bench and differ only in the workload run's period.
 test-eco: eco-copy eco-copy-fails
 	$(MAKE) ECO=errctl function
-	$(MAKE) GRADE=1000 ECO=errctl function
+	$(MAKE) GRADE=1000 ECO=errctl CI_FUNCTION_CHECKS=lock,design,bench function
 	$(MAKE) eco-layout
 	$(MAKE) GRADE=1000 eco-layout
 	$(MAKE) ECO=errctl eco-frozen
