@@ -18,6 +18,9 @@ SYNTH_COMMAND = $(SYNTHESIS) tools/synth.tcl
 # a layout step: one Tcl file of OpenROAD commands
 PLACE_ROUTE_COMMAND = $(PLACE_ROUTE) -exit
 
+# the router's own summary lines of a global route: overflow against the free tracks, and the tightest area
+ROUTER_ROUTE_SUMMARY := GRT-9010|GRT-9011
+
 # the tree builder's own bounds on skew and slew (ps), which flow/cts.tcl passes on
 export TREE_BUILDER_OPTIONS := -max_skew 25 -max_slew 45
 
