@@ -202,7 +202,7 @@ congestion: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/congestion.tcl 
 	CONGESTION_GUIDES=$(CONGESTION_GUIDES) $(PLACE_ROUTE_COMMAND) flow/congestion.tcl \
 	    > $(FLOW_BUILD)/logs/congestion.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/congestion.log; exit 1; }
 	sed -n '/Final congestion report/,/^Total /p' $(FLOW_BUILD)/logs/congestion.log > $(REPORTS)/congestion_layers.txt
-	grep -E 'GRT-9010|GRT-9011|Total wirelength' $(FLOW_BUILD)/logs/congestion.log >> $(REPORTS)/congestion_layers.txt
+	grep -E '$(ROUTER_ROUTE_SUMMARY)|Total wirelength' $(FLOW_BUILD)/logs/congestion.log >> $(REPORTS)/congestion_layers.txt
 	grep -q '^Total ' $(REPORTS)/congestion_layers.txt
 	python3 scripts/congestion_map.py $(CONGESTION_GUIDES) $(FLOW_BUILD)/6_route_global.def --layers M4 M5 M6 M7 \
 	    --png $(REPORTS)/congestion_map.png >> $(REPORTS)/congestion_layers.txt

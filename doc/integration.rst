@@ -3,7 +3,9 @@ Kodiak-RDOQ integration
 
 ``kodiak_rdoq`` is a flat hard macro of 203.31 x 135.54 um on ASAP7, and each encoder core of the SoC instantiates
 one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the same
-pins. This is release 1.5, the ``ERRCTL`` ECO: the layouts of release 1.3 (the base design, register map revision 1)
+pins. Release 1.6 adds the compact derivative, the 850 MHz block with register map revision 2 in an outline 20%
+smaller, with a footprint of its own (section *Compact derivative*). The grades are as in release 1.5, the
+``ERRCTL`` ECO: the layouts of release 1.3 (the base design, register map revision 1)
 with the ``ERRCTL`` register (revision 2) added on spare cells and metal alone in both grades (section *ERRCTL
 change*). Its layouts are those of release 1.4. Each grade is handed over as GDS, a LEF abstract, Liberty views at
 the slow (SS) and fast (FF) corners, the gate netlist, the extracted parasitics and an SDC for each mode (``func``
@@ -984,6 +986,87 @@ shape counts of the changed layers are the following (``build/eco/errctl/flow/re
      - 21,750
      - 30
      - 3
+
+Compact derivative
+------------------
+
+``kodiak_rdoq_compact`` is the 850 MHz block with register map revision 2 in a smaller outline of 181.44 x 120.96
+um (21,947 um2, 79.6% of the grades'), for a tighter slot in the encoder core (specification, section *Compact
+derivative*). Its function, ports, registers, clocks, port budgets, modes and test are those of the 850 MHz grade's
+``ERRCTL`` ECO, and every section above holds for it, except where this section says otherwise. Here ``ERRCTL`` is
+synthesized logic, so the derivative has all 51 of its spare clusters free and no ECO patch.
+
+``make VARIANT=compact handoff`` builds its layout and writes the hand-off set (GDS, LEF, SS and FF Liberty, netlist,
+SPEF, an SDC for each mode and corner) into ``build/handoff_compact/``. Its LEF and Liberty views are kept in
+``handoff/compact/``, and ``make VARIANT=compact handoff-views`` refreshes them and the pin table below from a build.
+Its sign-off configuration (``signoff/kodiak_rdoq_compact.toml``) fails when they differ from the views of the layout
+it judges.
+
+Placement. The rules of section *Placement* hold: orientation R0, the origin's x on a multiple of 0.064 um, and a
+2.5 um halo on every edge. The abstract differs from the grades' in outline, pin positions and supply straps, so the
+derivative takes a slot of its own and does not replace a grade in place.
+
+Pins. Every port keeps its edge, layer, shape and order, and the pins move along their edges with the outline
+(specification, section *Compact derivative*). The table is queried from ``handoff/compact/kodiak_rdoq.lef``.
+
+.. include:: integration_pins_compact.rst
+
+Supply. The mesh has the grades' pitches and positions from the origin, and fewer straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Position
+     - Extent
+   * - M9
+     - 9 ``VSS``, 9 ``VDD``
+     - 1.6 um
+     - ``VSS`` at x = 2.28 + 21.504 k um, ``VDD`` at x = 5.48 + 21.504 k um
+     - y = 1.071 to 119.889 um
+   * - M8
+     - 17 ``VSS``, 16 ``VDD``
+     - 0.544 um
+     - ``VSS`` at y = 1.808 + 7.168 k um, ``VDD`` at y = 5.392 + 7.168 k um (lower edges)
+     - x = 2.156 to 179.112 um at most
+
+Spare cells. 51 clusters of the grades' mix stand on a grid of 9 columns at x = 19.1 + 19.278 k um and 7 rows at
+y = 10.26 + 16.74 j um. The level banks cover columns 7 and 8 of rows 0 to 2 and 4 to 6, which have no cluster.
+The ``lite_clk`` spare flip-flops are in ``spare_r6c3`` and ``spare_r6c4``. That makes 1,126 spare cells and 137.5
+um2, and a register lies at most 20.7 um (x plus y) from a cluster's centre (``make VARIANT=compact spare-check``).
+The names follow section *Spare cells*.
+
+Figures. The whole sign-off run of the derivative's configuration in release 1.6 gave the following. The port
+budgets, modes and limits are the 850 MHz grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz grade (release 1.5)
+     - Compact derivative
+   * - setup at SS, ``func``
+     - +31.8 ps
+     - +31.1 ps
+   * - hold at FF
+     - +16.9 ps
+     - +16.0 ps
+   * - register skew and latest register latency of ``clk`` at SS
+     - 30.4 ps and 254.3 ps
+     - 23.5 ps and 228.3 ps
+   * - port registers of ``clk`` within their mean at SS
+     - 24.4 ps
+     - 16.0 ps
+   * - power on the sustained workload, TT
+     - 57.21 mW
+     - 56.91 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.99% and 0.72%
+     - 1.14% and 0.87%
+
+The power and drop rest on the typical-only SRAM views, as in section *Estimates*.
 
 Estimates
 ---------

@@ -7,7 +7,8 @@ rate-distortion cost, and sends three results: the levels as coded BDPCM differe
 dequantized residuals to the reconstruction loop, and the total cost of each block. The block is one flat hard
 macro, ``kodiak_rdoq``, on ASAP7, and each of the four encoder cores of the SoC holds one instance. It comes in
 two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the same pins, so that
-either grade drops into the same place of the SoC's floorplan.
+either grade drops into the same place of the SoC's floorplan. A compact derivative of the 850 MHz grade fits a
+smaller slot (section *Compact derivative*).
 
 This document fixes every rule that the RTL, the reference model in ``model/`` and the testbench share. The
 ports and registers are tabled in the interface description.
