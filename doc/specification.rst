@@ -631,9 +631,9 @@ The outline is the largest 3:2 die under 80% of the grades' area whose height is
 x 0.54 um) and whose width a whole number of sites (3,360 x 0.054 um). The core margin is 1.08 um, as in the grades.
 
 The floorplan is the grades' one on a smaller core. The residual bank columns keep their places in x (1.536 and
-27.648 um) and the 17 um feed channel between them, and are centred in y from 2.97 to 118.21 um. A column of four
-banks and three 1.08 um gaps is 115.24 um tall, so 1.9 and 1.7 um remain to the core edge, and no row reaches the
-core's west edge beside column A. The level banks stand at x = 145.92 um, at y = 1.104 um (south-east) and 73.056
+27.648 um) and the 17 um feed channel between them, and are centred in y, the banks on M4 tracks from 2.928 to
+118.192 um. A column of four banks and three gaps of about 1.08 um is 115.26 um tall, so 1.85 and 1.69 um remain
+to the core edge, and no row reaches the core's west edge beside column A. The level banks stand at x = 145.92 um, at y = 1.104 um (south-east) and 73.056
 um (north-east), with a gap of 25.2 um between them for the level output, the reconstruction queue and the cost
 logic. The lanes fill the 107 um between column B and the level banks' pin strips. Halos, pin-edge strips, the M7
 reservation and the power grid are those of the grades, whose pitches follow the M7 reservation period and not the

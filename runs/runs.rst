@@ -7,7 +7,8 @@ specification's uncertainty, and hold slack is the worst over the corners, which
 track capacity, and DRC counts the judged markers of the sign-off command's DRC in its sampled windows. Area is
 standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures of
 each configuration: the base design of each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz,
-release 1.3's runs) and its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``).
+release 1.3's runs), its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``) and the compact
+derivative (``kodiak_rdoq_compact``, release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,33 @@ release 1.3's runs) and its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_10
      - 0
      - 79,843 (78,629)
      - 10,962 (10,813)
+   * - `Release 1.6: the compact derivative <13_release_1_6.rst>`_, trial placement and global route of the first floorplan
+     - 61aac06
+     - global route
+     - +29.4
+     - 0
+     - -8.6
+     - 0
+     - not run
+     - 69,291
+     - 9,934
+   * - `Release 1.6: the compact derivative <13_release_1_6.rst>`_, first whole sign-off, without ``--record``
+     - 61aac06 (working tree)
+     - GDS, whole sign-off (only ``record`` failed, no row yet)
+     - +31.1
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 75,395 (74,269 without the spares)
+     - 10,532 (10,394)
+   * - `Release 1.6: the compact derivative <13_release_1_6.rst>`_, clean checkout, whole sign-off with ``--record`` and release run
+     - b59627d
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +31.1
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 75,395 (74,269 without the spares)
+     - 10,532 (10,394)

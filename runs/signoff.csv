@@ -50,6 +50,23 @@ kodiak_rdoq_1000_errctl,setup_slack_ns,0.033331
 kodiak_rdoq_1000_errctl,synth_cells,68130
 kodiak_rdoq_1000_errctl,timed_endpoints,42252
 kodiak_rdoq_1000_errctl,wire_length_um,533602
+kodiak_rdoq_compact,bench_block_cycles,256
+kodiak_rdoq_compact,bench_lanes,4
+kodiak_rdoq_compact,bench_latency_cycles,274
+kodiak_rdoq_compact,block_cycles_over_target,0
+kodiak_rdoq_compact,cell_area_um2,10531.7
+kodiak_rdoq_compact,core_area_um2,19951.3
+kodiak_rdoq_compact,die_area_um2,21947
+kodiak_rdoq_compact,excepted_endpoints,0
+kodiak_rdoq_compact,exceptions,2
+kodiak_rdoq_compact,hold_slack_ns,0.015987
+kodiak_rdoq_compact,latency_cycles_over_target,-6
+kodiak_rdoq_compact,period_ns,1.176
+kodiak_rdoq_compact,power_mw,56.9087
+kodiak_rdoq_compact,setup_slack_ns,0.031078
+kodiak_rdoq_compact,synth_cells,64443
+kodiak_rdoq_compact,timed_endpoints,42238
+kodiak_rdoq_compact,wire_length_um,466574
 kodiak_rdoq_errctl,bench_block_cycles,256
 kodiak_rdoq_errctl,bench_lanes,4
 kodiak_rdoq_errctl,bench_latency_cycles,274
