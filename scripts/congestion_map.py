@@ -4,6 +4,7 @@
 A net counts once in each gcell that its guide covers on a layer. That count over the layer's tracks through the
 gcell (in its preferred direction, less the reserved share of M7) gives the gcell's demand, which is drawn as a
 heat map (white for none, through yellow and orange, to red at full and black above) and summed up per layer.
+Each panel carries its layer's name, and a colour bar and a length bar are drawn below the panels.
 Guides also cover the gcells where a net only changes layer, so the figures lie a little above the router's own.
 """
 
@@ -22,6 +23,27 @@ LAYERS = {
     "M5": ("vertical", 0.048, 1.0),
     "M6": ("horizontal", 0.064, 1.0),
     "M7": ("vertical", 0.064, 2.0 / 3.0),
+}
+
+
+# 5x7 glyphs, one 5-bit row each, top row first
+FONT = {
+    "0": (0x0E, 0x11, 0x13, 0x15, 0x19, 0x11, 0x0E),
+    "1": (0x04, 0x0C, 0x04, 0x04, 0x04, 0x04, 0x0E),
+    "2": (0x0E, 0x11, 0x01, 0x02, 0x04, 0x08, 0x1F),
+    "3": (0x1F, 0x02, 0x04, 0x02, 0x01, 0x11, 0x0E),
+    "4": (0x02, 0x06, 0x0A, 0x12, 0x1F, 0x02, 0x02),
+    "5": (0x1F, 0x10, 0x1E, 0x01, 0x01, 0x11, 0x0E),
+    "6": (0x06, 0x08, 0x10, 0x1E, 0x11, 0x11, 0x0E),
+    "7": (0x1F, 0x01, 0x02, 0x04, 0x08, 0x08, 0x08),
+    "8": (0x0E, 0x11, 0x11, 0x0E, 0x11, 0x11, 0x0E),
+    "9": (0x0E, 0x11, 0x11, 0x0F, 0x01, 0x02, 0x0C),
+    "M": (0x11, 0x1B, 0x15, 0x15, 0x11, 0x11, 0x11),
+    "u": (0x00, 0x00, 0x11, 0x11, 0x11, 0x13, 0x0D),
+    "m": (0x00, 0x00, 0x1A, 0x15, 0x15, 0x11, 0x11),
+    "%": (0x18, 0x19, 0x02, 0x04, 0x08, 0x13, 0x03),
+    ">": (0x08, 0x04, 0x02, 0x01, 0x02, 0x04, 0x08),
+    " ": (0x00,) * 7,
 }
 
 
@@ -67,6 +89,23 @@ def colour(share):
             t = (share - low) / (high - low)
             return tuple(round(a + t * (b - a)) for a, b in zip(first, second))
     return stops[-1][1]
+
+
+def fill(pixels, left, top, width, height, pixel):
+    for line in pixels[top:top + height]:
+        line[left:left + width] = [pixel] * width
+
+
+def text_width(text, size):
+    return (6 * len(text) - 1) * size
+
+
+def draw_text(pixels, text, left, top, size):
+    for index, character in enumerate(text):
+        for row, bits in enumerate(FONT[character]):
+            for column in range(5):
+                if bits >> (4 - column) & 1:
+                    fill(pixels, left + (6 * index + column) * size, top + row * size, size, size, (0, 0, 0))
 
 
 def write_png(path, pixels, width, height):
@@ -130,27 +169,71 @@ def main():
         maps.append(shares)
 
     if args.png:
-        gap = 4 * args.scale
-        width = len(maps) * columns * args.scale + (len(maps) - 1) * gap
-        height = rows * args.scale
-        pixels = [[(128, 128, 128)] * width for _ in range(height)]
+        scale = args.scale
+        size = 3 * scale
+        margin = 3 * size
+        border = scale
+        panel_width = columns * scale
+        panel_height = rows * scale
+        gap = 6 * scale
+        top = margin + 7 * size + 2 * size
+        legend = top + panel_height + border + margin
+
+        # legend geometry
+        bar_left = margin + text_width("0%", size) // 2
+        bar_width = 120 * size
+        bar_height = 4 * size
+        tick_length = 2 * size
+        label_top = legend + bar_height + tick_length + size
+        swatch_width = 6 * size
+        swatch_label = bar_left + bar_width + text_width("100%", size) // 2 + 6 * size
+        swatch_left = swatch_label + (text_width(">100%", size) - swatch_width) // 2
+        die_width = (die_x2 - die_x1) / dbu
+        microns = next((length for length in (500, 200, 100, 50, 20, 10) if 3 * length <= die_width), 5)
+        length_pixels = round(microns * dbu / gcell * scale)
+        length_left = swatch_label + text_width(">100%", size) + 12 * size
+        length_label = f"{microns} um"
+
+        width = max(margin + len(maps) * panel_width + (len(maps) - 1) * gap,
+                    length_left + max(length_pixels, text_width(length_label, size))) + margin
+        height = label_top + 7 * size + margin
+        pixels = [[(255, 255, 255)] * width for _ in range(height)]
+
+        # layer panels
         for index, shares in enumerate(maps):
-            left = index * (columns * args.scale + gap)
+            left = margin + index * (panel_width + gap)
+            fill(pixels, left - border, top - border, panel_width + 2 * border, panel_height + 2 * border,
+                 (128, 128, 128))
+            fill(pixels, left, top, panel_width, panel_height, (255, 255, 255))
             for (column, row), value in shares.items():
-                if not (0 <= column < columns and 0 <= row < rows):
-                    continue
-                pixel = colour(value)
-                for dy in range(args.scale):
-                    line = pixels[height - 1 - (row * args.scale + dy)]
-                    for dx in range(args.scale):
-                        line[left + column * args.scale + dx] = pixel
-            for row in range(rows):
-                for column in range(columns):
-                    if (column, row) not in shares:
-                        for dy in range(args.scale):
-                            line = pixels[height - 1 - (row * args.scale + dy)]
-                            for dx in range(args.scale):
-                                line[left + column * args.scale + dx] = (255, 255, 255)
+                if 0 <= column < columns and 0 <= row < rows:
+                    fill(pixels, left + column * scale, top + panel_height - (row + 1) * scale, scale, scale,
+                         colour(value))
+            draw_text(pixels, args.layers[index], left, margin, size)
+
+        # colour bar with its ticks
+        outline = max(1, size // 3)
+        fill(pixels, bar_left - outline, legend - outline, bar_width + 2 * outline, bar_height + 2 * outline,
+             (64, 64, 64))
+        for x in range(bar_width):
+            fill(pixels, bar_left + x, legend, 1, bar_height, colour(x / (bar_width - 1)))
+        for percent in (0, 25, 50, 75, 100):
+            x = bar_left + round(percent / 100 * (bar_width - 1))
+            fill(pixels, x - outline // 2, legend + bar_height, outline, tick_length, (64, 64, 64))
+            label = f"{percent}%"
+            draw_text(pixels, label, x - text_width(label, size) // 2, label_top, size)
+
+        # overflow swatch
+        fill(pixels, swatch_left, legend, swatch_width, bar_height, colour(1.01))
+        draw_text(pixels, ">100%", swatch_label, label_top, size)
+
+        # length bar
+        fill(pixels, length_left, legend + bar_height // 2 - outline, length_pixels, 2 * outline, (0, 0, 0))
+        for x in (length_left, length_left + length_pixels - outline):
+            fill(pixels, x, legend, outline, bar_height, (0, 0, 0))
+        draw_text(pixels, length_label, length_left + (length_pixels - text_width(length_label, size)) // 2,
+                  label_top, size)
+
         write_png(args.png, pixels, width, height)
         print(f"wrote {args.png}: {' and '.join(args.layers)} side by side, west to east, south at the bottom")
 
