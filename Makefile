@@ -34,22 +34,31 @@ endif
 
 # VARIANT=compact builds the compact derivative: the ERRCTL copy's sources (register map revision 2) synthesized
 # afresh at 850 MHz and laid out in its own smaller outline, with its own pins, spare-cell plan, build folder and
-# sign-off configuration. Its design description lies in the copy, which is made first where it is missing.
+# sign-off configuration. VARIANT=x8 builds the eight-lane derivative the same way, from a description whose top
+# file sets LANES to 8, in its own outline at 52%. Their design descriptions lie in the copy, which is made first
+# where it is missing.
 VARIANT ?=
 FLOW_PINS := flow/pins.tcl
 FLOW_SPARE_PLAN := flow/spare_plan.tcl
 FLOORPLAN_UTILIZATION := 0.52
-ifeq ($(VARIANT),compact)
+LANES := 4
+FLOW_LANE_FENCES :=
+ifneq ($(filter compact x8,$(VARIANT)),)
 ifneq ($(GRADE)$(ECO),850)
-$(error VARIANT=compact is an 850 MHz build of its own: leave GRADE and ECO unset)
+$(error VARIANT=$(VARIANT) is an 850 MHz build of its own: leave GRADE and ECO unset)
 endif
-DESIGN_JSON := $(ECO_COPY)/design_compact.json
-VARIANT_SUFFIX := _compact
-BASE_BUILD := build/flow_compact
-FLOW_OUTLINE := flow/outline_compact.tcl
-FLOW_PINS := flow/pins_compact.tcl
-FLOW_SPARE_PLAN := flow/spare_plan_compact.tcl
+DESIGN_JSON := $(ECO_COPY)/design_$(VARIANT).json
+VARIANT_SUFFIX := _$(VARIANT)
+BASE_BUILD := build/flow_$(VARIANT)
+FLOW_OUTLINE := flow/outline_$(VARIANT).tcl
+FLOW_PINS := flow/pins_$(VARIANT).tcl
+FLOW_SPARE_PLAN := flow/spare_plan_$(VARIANT).tcl
+ifeq ($(VARIANT),compact)
 FLOORPLAN_UTILIZATION := 0.642
+else
+LANES := 8
+FLOW_LANE_FENCES := flow/lane_fences_x8.tcl
+endif
 ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
 $(info $(DESIGN_JSON) is missing: making the ERRCTL copy first)
 $(shell $(MAKE) --no-print-directory VARIANT= eco-copy 1>&2)
@@ -58,7 +67,7 @@ $(error $(DESIGN_JSON) is still missing after make eco-copy)
 endif
 endif
 else ifneq ($(VARIANT),)
-$(error VARIANT is empty or compact, not $(VARIANT))
+$(error VARIANT is empty, compact or x8, not $(VARIANT))
 endif
 SIGNOFF_CONFIG := signoff/kodiak_rdoq$(VARIANT_SUFFIX).toml
 SIGNOFF_THREADS ?= 8
@@ -117,7 +126,7 @@ $(SDC_DIR)/%.sdc: $(call content,$(CLOCK_SDC) constraints/func.sdc constraints/s
 REPORTS := $(FLOW_BUILD)/reports
 OPENROAD ?= openroad
 
-export FLOW_BUILD FLOW_OUTLINE FLOW_SDC FLOW_PINS FLOW_SPARE_PLAN
+export FLOW_BUILD FLOW_OUTLINE FLOW_SDC FLOW_PINS FLOW_SPARE_PLAN FLOW_LANE_FENCES
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 
 .PHONY: synth outline floorplan place route reports picture flow-check floorplan-check floorplan-check-fails \
@@ -146,6 +155,12 @@ pins-compact:
 	python3 scripts/pin_remap.py flow/pins.tcl --old 203.31 135.54 --new 181.44 120.96 \
 	    --source "flow/pins.tcl for the compact outline (make pins-compact)" > flow/pins_compact.tcl
 
+# the eight-lane derivative's pins, moved from the grades' list onto its outline
+.PHONY: pins-x8
+pins-x8:
+	python3 scripts/pin_remap.py flow/pins.tcl --old 203.31 135.54 --new 255.15 170.10 \
+	    --source "flow/pins.tcl for the eight-lane outline (make pins-x8)" > flow/pins_x8.tcl
+
 # the outline is sized once from synthesis and then kept
 outline: $(SYNTH_NETLIST)
 	$(PLACE_ROUTE_COMMAND) flow/size_outline.tcl > $(FLOW_BUILD)/size_outline.log 2>&1
@@ -162,7 +177,7 @@ $(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) $(call content,$(FLO
 $(FLOW_BUILD)/2_scan_swap.odb: STAGE_SCRIPT = scan_swap.tcl
 $(FLOW_BUILD)/2_scan_swap.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,flow/scan_swap.tcl)
 $(FLOW_BUILD)/3_place_global.odb: STAGE_SCRIPT = place.tcl
-$(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/2_scan_swap.odb $(call content,flow/place.tcl)
+$(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/2_scan_swap.odb $(call content,flow/place.tcl $(FLOW_LANE_FENCES))
 $(FLOW_BUILD)/3_spares.odb: STAGE_SCRIPT = spares.tcl
 $(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_place_global.odb $(call content,flow/spares.tcl $(FLOW_SPARE_PLAN))
 $(FLOW_BUILD)/4_scan_stitch.odb: STAGE_SCRIPT = scan_stitch.tcl
@@ -302,13 +317,15 @@ PATCH_COMMAND := patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
 .PHONY: eco-copy eco-copy-fails eco-layout
 eco-copy: $(ECO_COPY)/design.json
 $(ECO_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) scripts/eco_design.py $(ECO_SOURCES))
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb && mkdir -p $(ECO_COPY)
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/lanes8 && mkdir -p $(ECO_COPY)
 	cp -r rtl tb $(ECO_COPY)/
 	$(PATCH_COMMAND) -d $(ECO_COPY) < $(ECO_SOURCE_PATCH) > $(ECO_COPY)/patch.log 2>&1 \
 	    || { cat $(ECO_COPY)/patch.log; exit 1; }
 	! grep -E 'offset|fuzz' $(ECO_COPY)/patch.log
 	python3 scripts/eco_design.py design_1000.json $(ECO_COPY) > $(ECO_COPY)/design_1000.json
 	python3 scripts/eco_design.py design.json $(ECO_COPY) > $(ECO_COPY)/design_compact.json
+	python3 scripts/eco_design.py design.json $(ECO_COPY) --lanes 8 --lanes-folder $(ECO_COPY)/lanes8 \
+	    > $(ECO_COPY)/design_x8.json
 	python3 scripts/eco_design.py design.json $(ECO_COPY) > $@
 
 # the copy must not be made from sources that the patch no longer fits
@@ -422,7 +439,7 @@ floorplan-picture: $(FLOORPLAN_PICTURE_DEF) flow/floorplan_picture.py
 	PICTURE_DEF=$(FLOORPLAN_PICTURE_DEF) PICTURE_PNG=$(REPORTS)/floorplan_units.png $(KLAYOUT) -zz \
 	    -r flow/floorplan_picture.py > $(FLOW_BUILD)/logs/floorplan_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/floorplan_picture.log; exit 1; }
-	tail -1 $(FLOW_BUILD)/logs/floorplan_picture.log
+	grep "^floorplan picture:" $(FLOW_BUILD)/logs/floorplan_picture.log | tee $(REPORTS)/floorplan_units.txt
 
 # the functional ECO's patch drawn over the final layout's cells
 .PHONY: patch-picture
@@ -675,7 +692,7 @@ layout-check: $(FINAL_DEF) $(GDS)
 	    --out build/signoff/layout_check$(VARIANT_SUFFIX) -j 8
 
 # project checks that the sign-off command doesn't make
-CHECKS_LANES := 4
+CHECKS_LANES := $(LANES)
 CHECKS_BUILD := build/checks$(VARIANT_SUFFIX)
 include tools/checks.mk
 

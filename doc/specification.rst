@@ -8,7 +8,8 @@ dequantized residuals to the reconstruction loop, and the total cost of each blo
 macro, ``kodiak_rdoq``, on ASAP7, and each of the four encoder cores of the SoC holds one instance. It comes in
 two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the same pins, so that
 either grade drops into the same place of the SoC's floorplan. A compact derivative of the 850 MHz grade fits a
-smaller slot (section *Compact derivative*).
+smaller slot (section *Compact derivative*), and an eight-lane derivative doubles the throughput (section
+*Eight-lane derivative*).
 
 This document fixes every rule that the RTL, the reference model in ``model/`` and the testbench share. The
 ports and registers are tabled in the interface description.
@@ -652,6 +653,86 @@ sites) apart from x = 19.1 um, the middle of the feed channel, and 7 rows 16.74 
 um, centred on the core. Twelve points fall on the level banks, which leaves 51 clusters of the same mix, with the
 ``lite_clk`` flip-flops in the two top-row clusters nearest the ``lite_clk`` pin. Every point of the open
 standard-cell area lies within about 18 um of route of a grid point (``flow/spare_plan_compact.tcl``).
+
+Eight-lane derivative
+---------------------
+
+``kodiak_rdoq_x8`` is the 850 MHz block with register map revision 2 and ``LANES`` = 8, for the higher-throughput
+tier. A 32x32 block takes 128 cycles, which is the full rate of the 128-bit residual and level streams, and the
+latency bound is 1,024 / 8 + 24 = 152 cycles. The RTL is the ``ERRCTL`` copy with one change: its design
+description names a copy of the top file whose ``LANES`` default is 8 (``scripts/eco_design.py --lanes 8``), so
+the ``ID`` register reads 8 and the testbench takes the eight-lane cases in ``tests/cases/``. Units, pipeline
+stages, ports, clocks, constraints and port budgets are those of the 850 MHz grade, and so are its limits, apart
+from the cell ceiling and the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 850 MHz grade
+     - Eight-lane derivative
+   * - lanes, cycles per 32x32 block, latency bound
+     - 4, 256, 280 cycles
+     - 8, 128, 152 cycles
+   * - synthesized cells, registers
+     - 64,443, 9,716 (revision 2)
+     - 124,962, 18,313
+   * - die
+     - 203.31 x 135.54 um, 27,557 um2
+     - 255.15 x 170.10 um, 43,401 um2
+   * - core
+     - 201.15 x 133.38 um, 26,829 um2
+     - 252.99 x 167.94 um, 42,487 um2
+   * - synthesized cells and macros, starting utilization
+     - 8,986 and 4,985 um2, 52.1%
+     - 17,123 and 4,985 um2, 52.0%
+   * - spare clusters, cells, share of the cell area
+     - 55, 1,214, 1.4%
+     - 93, 2,050, 1.3%
+   * - power goal on the sustained workload
+     - 70 mW
+     - 114.4 mW
+
+Power budget. The budget keeps the 850 MHz grade's energy per 32x32 block. That grade draws 57.205 mW on the
+sustained workload (release 1.5 sign-off), so a block costs 57.205 mW x 256 x 1.176 ns = 17.22 nJ. Spread over the
+128 cycles of the eight-lane block (150.5 ns), the same energy gives 114.4 mW, which is the derivative's power goal.
+The ten SRAMs' analysis power (26 mW) is the same in both, so the logic may draw about 88 mW against about 31 mW.
+
+Outline. The die is 3:2 at 52% starting utilization of this RTL's synthesis, sized by ``flow/size_outline.tcl``
+(``make VARIANT=x8 outline``) with the grades' rules: a height on whole row pairs and a core margin of 1.08 um.
+
+Macros. The residual banks keep the grades' two columns west of the lanes (x = 1.536 and 27.648 um), centred in y
+from 27.54 to 142.78 um, with the feed channel between them. The channel stays 17 um wide: the writer, feed,
+rotation and stagger take 277 um2 at eight lanes, which is 4 um at 60% density beside a 115 um column, so the
+12 um floor for the 512 read-data wires of both columns sets the width. The rotation narrows those 512 wires to
+the eight lanes' 128 residual bits inside the channel, so only 128 bits and the stagger's control cross column B.
+The level banks stand at the north-east and south-east corners (x = 219.648 um), pins facing west, with the
+collector, the level output, the reconstruction queue and the cost logic between them on the east edge.
+
+Lanes. The lanes stand in a ring of eight boxes round the centre of the area between column B and the collector:
+lane 0 in the north-west, lanes 1 and 2 along the north, lane 3 in the east, lanes 4 and 5 along the south, lane
+6 in the south-west and lane 7 in the west. Each lane thus borders the lane whose choice it takes, and lane 7
+borders lane 0, which it reaches through the line history. The register slave, the 416 table flip-flops, the
+engine and the line history take the centre, so that the tables reach every lane across one boundary and their
+buses to the eight lanes are about as long as a lane box is wide (about 57 um). The lanes' horizontal stripes of
+the grades' plan were tried and rejected: each stripe is 160 um long, and the tables' buses and the lanes' own
+wires in the select stage then missed timing (run record *Release 1.7*). The placer keeps the ring by fences for its first pass
+only (``flow/lane_fences_x8.tcl``): each lane's registers, and every other cell that most of its neighbours
+assign to that lane, are held to the lane's box. A second, unfenced pass starts from that arrangement and shortens
+the wires between the boxes, and legalization, the clock tree and repair then move cells freely, so buffers
+added later have no fence to keep out of.
+
+Pins, straps and reserve. Pins keep their edge, layer, shape and order and are moved by rule onto the larger
+outline (``make pins-x8``, as for the compact derivative): the residual pins span 73.3 to 101.8 um on the west edge
+and the east pins 45.6 to 92.8 um. The halos, pin-edge strips, the third of the M7 tracks reserved, the M5 straps
+and the M8 and M9 mesh are those of the grades, whose pitches follow the M7 reservation period and not the outline.
+
+Spare cells. The grid keeps the grades' pitch and reach over the larger core: 11 columns 21.6 um apart from x =
+19.1 um and 9 rows 18.9 um apart from y = 9.45 um, centred on the die. Six points fall on the level banks, which
+leaves 93 clusters of the same mix (``flow/spare_plan_x8.tcl``), 1.3% of the cell area.
+
+The derivative is an implementation of its own. Its abstract, pin positions and power differ from the grades'
+ones, and it needs a slot of its own in the parent's floorplan.
 
 Clocking
 --------

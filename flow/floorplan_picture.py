@@ -17,6 +17,10 @@ units = [
     ("lane1", "lane 1 (g_lane[1])", 0x5d8fe8),
     ("lane2", "lane 2 (g_lane[2])", 0x6a3fb0),
     ("lane3", "lane 3 (g_lane[3])", 0xa98ddc),
+    ("lane4", "lane 4 (g_lane[4])", 0x138d8d),
+    ("lane5", "lane 5 (g_lane[5])", 0x72d0c6),
+    ("lane6", "lane 6 (g_lane[6])", 0x8c5a2b),
+    ("lane7", "lane 7 (g_lane[7])", 0xc9a57a),
     ("writer", "writer, feed (u_writer, u_feed, g_bank)", 0xf08a24),
     ("level", "level collector, output (u_level)", 0x2e9e44),
     ("output", "reconstruction, cost (u_rec_out, u_cost)", 0xd8b000),
@@ -161,6 +165,24 @@ for name in open_cells:
 # klayout ends with status 0 on SystemExit, so a failure is raised as an error
 if not label:
     raise RuntimeError(f"floorplan picture: {def_path} holds no placed cells")
+
+# each unit's area and centre, for comparing the placed units with the floorplan plan
+area = Counter()
+moment = defaultdict(lambda: [0.0, 0.0])
+for name, unit in label.items():
+    master, x, y, _ = components[name]
+    size = sizes.get(master)
+    if size:
+        area[unit] += size[0] * size[1]
+        moment[unit][0] += (x + size[0] / 2) * size[0] * size[1]
+        moment[unit][1] += (y + size[1] / 2) * size[0] * size[1]
+for unit in sorted(area):
+    print(f"floorplan picture: {unit} {area[unit]:.1f} um2 centred at ({moment[unit][0] / area[unit]:.1f}, "
+          f"{moment[unit][1] / area[unit]:.1f}) um")
+
+# lanes that the design does not have stay out of the legend
+present = set(label.values())
+units = [unit for unit in units if not unit[0].startswith("lane") or unit[0] in present]
 print(f"floorplan picture: {len(components)} components, {len(label)} cells drawn, {len(open_cells)} without a unit")
 
 layout = pya.Layout()

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Moves a kept pin list onto a smaller outline, edge by edge, keeping each pin's edge, layer, shape and order.
+"""Moves a kept pin list onto another outline, edge by edge, keeping each pin's edge, layer, shape and order.
 
 Pins of an edge fall into groups wherever neighbours stand more than --gap um apart. Each group moves as one: a
 group within --corner um of a corner keeps its distance to that corner, every other group keeps its centre's
 share of the edge. North and south pins lie on M5 across the vertical M5 straps, so their groups move by whole
-strap periods and keep their places between the straps; east and west groups move by whole M6 tracks.
+strap periods and keep their places between the straps; east and west groups move by whole M6 tracks. A shift that
+rounds a group off the outline is taken one step back towards it.
 """
 
 import argparse
@@ -75,6 +76,10 @@ def main():
             else:
                 shift = (low + high) / 2 * (new_length / old_length - 1)
             shift = step * round(shift / step)
+            if high + shift > new_length:
+                shift -= step
+            elif low + shift < 0:
+                shift += step
             if previous_end is not None and low + shift <= previous_end:
                 sys.exit(f"{side} edge: the group from {group[0][0]} runs into the one before it")
             previous_end = high + shift

@@ -1,5 +1,6 @@
 # the 1 GHz grade, base design (register map revision 1): its limits, design description, core clock SDC and build
-include = ["signoff/kodiak_rdoq_1000.limits.toml", "signoff/kodiak_rdoq_shared.toml"]
+include = ["signoff/kodiak_rdoq_1000.limits.toml", "signoff/kodiak_rdoq_shared.toml",
+    "signoff/kodiak_rdoq_power.toml"]
 design = "design_1000.json"
 
 [files]

@@ -1,6 +1,7 @@
 # the compact derivative at 850 MHz: the ERRCTL copy's sources (register map revision 2, make eco-copy) synthesized
 # afresh and laid out in its own outline of at most 80% of the grades' area
-include = ["signoff/kodiak_rdoq_compact.limits.toml", "signoff/kodiak_rdoq_shared.toml"]
+include = ["signoff/kodiak_rdoq_compact.limits.toml", "signoff/kodiak_rdoq_shared.toml",
+    "signoff/kodiak_rdoq_power.toml"]
 design = "build/eco/errctl/design_compact.json"
 
 [files]

@@ -1,6 +1,7 @@
 # the 850 MHz grade, ERRCTL ECO (register map revision 2): the copy of the sources with eco/errctl.patch applied
 # (make eco-copy), and the base layout with eco/errctl_850.tsv wired into its spare cells on metal alone
-include = ["signoff/kodiak_rdoq.limits.toml", "signoff/kodiak_rdoq_shared.toml"]
+include = ["signoff/kodiak_rdoq.limits.toml", "signoff/kodiak_rdoq_shared.toml",
+    "signoff/kodiak_rdoq_power.toml"]
 design = "build/eco/errctl/design.json"
 
 [files]

@@ -1,5 +1,4 @@
-# entries that both speed grades' configurations include: macros, inserted scan, allowed findings and the
-# project's power goal
+# entries that every configuration includes: macros, inserted scan and allowed findings
 
 # the kit's SRAM views, with simulation models of our own that have the LEF's pins
 [[macro]]
@@ -28,8 +27,3 @@ what = "unread_input"
 names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb[2]", "axil_wstrb[3]",
     "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "the slave decodes word addresses, and every register field lies in bits 15:0, so the upper data bytes and their strobes are not read"
-
-# release 1.1: power on the sustained workload at the typical corner, SRAM analysis power included
-[[goal]]
-figure = "power_mw"
-max = 70
