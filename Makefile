@@ -43,6 +43,7 @@ FLOW_SPARE_PLAN := flow/spare_plan.tcl
 FLOORPLAN_UTILIZATION := 0.52
 LANES := 4
 FLOW_LANE_FENCES :=
+CLOCK_TREE_SLEW_PS := 45
 ifneq ($(filter compact x8,$(VARIANT)),)
 ifneq ($(GRADE)$(ECO),850)
 $(error VARIANT=$(VARIANT) is an 850 MHz build of its own: leave GRADE and ECO unset)
@@ -58,6 +59,9 @@ FLOORPLAN_UTILIZATION := 0.642
 else
 LANES := 8
 FLOW_LANE_FENCES := flow/lane_fences_x8.tcl
+# a 45 ps aim builds 8 to 10 levels over this die and puts the latest register 304 ps after the clock pin at SS,
+# over the quarter period that the clock check allows; at 60 ps the tree has 6 to 8 levels
+CLOCK_TREE_SLEW_PS := 60
 endif
 ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
 $(info $(DESIGN_JSON) is missing: making the ERRCTL copy first)
@@ -289,7 +293,13 @@ KLAYOUT ?= klayout
 
 $(FLOW_BUILD)/7_cts.odb: STAGE_SCRIPT = cts.tcl
 $(FLOW_BUILD)/7_cts.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb $(call content,flow/cts.tcl)
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb $(FLOW_BUILD)/tree_options.txt $(call content,flow/cts.tcl)
+
+# the tree builder's options, rewritten only when they change, so that the tree is rebuilt then
+$(FLOW_BUILD)/tree_options.txt: FORCE
+	mkdir -p $(FLOW_BUILD)
+	echo '$(TREE_BUILDER_OPTIONS)' > $@.part
+	if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 $(FLOW_BUILD)/8_route.odb: STAGE_SCRIPT = route.tcl
 $(FLOW_BUILD)/8_route.odb: export FLOW_CORNERS = $(LATE_CORNERS)
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb $(call content,flow/route.tcl)
@@ -350,11 +360,13 @@ eco-layout: eco-copy
 eco-handoff: eco-layout
 	$(MAKE) ECO=errctl handoff
 
-# checksums of the base and ECO layouts: the final DEF, and the GDS with its write dates set to zero
+# checksums of the base and ECO layouts, or of a derivative's layout: the final DEF, and the GDS with its write
+# dates set to zero
 ECO_FLOW_BUILD := $(ECO_COPY)/flow$(GRADE_SUFFIX)
+DIGEST_BUILDS := $(BASE_BUILD) $(if $(VARIANT),,$(ECO_FLOW_BUILD))
 layout-digests:
-	sha256sum $(BASE_BUILD)/final.def $(ECO_FLOW_BUILD)/final.def
-	python3 scripts/gds_digest.py $(BASE_BUILD)/$(TOP).gds $(ECO_FLOW_BUILD)/$(TOP).gds
+	sha256sum $(addsuffix /final.def,$(DIGEST_BUILDS))
+	python3 scripts/gds_digest.py $(addsuffix /$(TOP).gds,$(DIGEST_BUILDS))
 
 # the GDS digest must fail on a stream that is cut off
 layout-digests-fails:
@@ -755,20 +767,27 @@ test-eco: eco-copy eco-copy-fails
 test-compact: eco-copy
 	$(MAKE) VARIANT=compact CI_FUNCTION_CHECKS=lock,design function flow-ci spare-check-placed congestion
 
+# the eight-lane derivative in CI: lock, design description and the bench's twelve runs at eight lanes, its
+# synthesis and flow to global route with the flow's gates, equivalence and early sign-off, the choice loop of its
+# eight lanes, and the spare cells of its placed layout
+.PHONY: test-x8
+test-x8: eco-copy
+	$(MAKE) VARIANT=x8 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci spare-check-placed check-loop
+
 .PHONY: eco-frozen
 eco-frozen: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out build/signoff/frozen$(VARIANT_SUFFIX) -j 4
 
 # continuous integration: the README's test command
 test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails \
-    spare-check-placed spare-check-fails test-grade-1000 test-eco test-compact
+    spare-check-placed spare-check-fails test-grade-1000 test-eco test-compact test-x8
 
 # The whole sign-off of the release, the ERRCTL ECO: the base layout with its GDS and views, the ECO's copy and
 # layout, then the ECO configuration's run and every own check on the ECO layout. make signoff-base signs off the
 # base configuration instead. SIGNOFF_RUN_ARGS=--record renews the configuration's rows of runs/signoff.csv.
 .PHONY: signoff-base signoff-run
 SIGNOFF_RUN_ARGS ?=
-ifeq ($(VARIANT),compact)
+ifneq ($(VARIANT),)
 signoff: eco-copy
 	$(MAKE) signoff-run
 else

@@ -688,7 +688,7 @@ from the cell ceiling and the outline.
      - 17,123 and 4,985 um2, 52.0%
    * - spare clusters, cells, share of the cell area
      - 55, 1,214, 1.4%
-     - 93, 2,050, 1.3%
+     - 87, 1,918, 1.2%
    * - power goal on the sustained workload
      - 70 mW
      - 114.4 mW
@@ -727,9 +727,12 @@ outline (``make pins-x8``, as for the compact derivative): the residual pins spa
 and the east pins 45.6 to 92.8 um. The halos, pin-edge strips, the third of the M7 tracks reserved, the M5 straps
 and the M8 and M9 mesh are those of the grades, whose pitches follow the M7 reservation period and not the outline.
 
-Spare cells. The grid keeps the grades' pitch and reach over the larger core: 11 columns 21.6 um apart from x =
-19.1 um and 9 rows 18.9 um apart from y = 9.45 um, centred on the die. Six points fall on the level banks, which
-leaves 93 clusters of the same mix (``flow/spare_plan_x8.tcl``), 1.3% of the cell area.
+Spare cells. The grid keeps about the grades' reach over the larger core: 11 columns 22.464 um (416 sites) apart
+from x = 19.1 um, so that the last column stands 11.4 um from the east edge as in the grades, and 9 rows 18.9 um
+apart from y = 9.45 um, centred on the die. Twelve points fall on the level banks, which leaves 87 clusters of the
+same mix (``flow/spare_plan_x8.tcl``), 1,918 cells and 233.6 um2, about 1.2% of the cell area. The grades' pitch of
+21.6 um was planned first and left the last column 20 um from the east edge, so registers of the collector and
+the outputs lay 33 and 35 um from a cluster, beyond the 30 um that the spare check allows.
 
 The derivative is an implementation of its own. Its abstract, pin positions and power differ from the grades'
 ones, and it needs a slot of its own in the parent's floorplan.

@@ -5,11 +5,11 @@
 # every spare cell and net starts with this
 set spare_prefix spare_
 
-# grid in um: the grades' pitch over the larger core, 11 columns 21.6 um (400 sites) apart from the middle of the
-# feed channel, 9 rows 18.9 um (70 rows) apart and centred on the die; a grid point inside a macro has no cluster,
-# every other one has a cluster within the search radius
+# grid in um: 11 columns 22.464 um (416 sites) apart from the middle of the feed channel, so that the last one
+# stands 11.4 um from the east edge as in the grades, and 9 rows 18.9 um (70 rows) apart and centred on the die; a
+# grid point inside a macro has no cluster, every other one has a cluster within the search radius
 set spare_first_x 19.1
-set spare_pitch_x 21.6
+set spare_pitch_x 22.464
 set spare_columns 11
 set spare_first_y 9.45
 set spare_pitch_y 18.9

@@ -28,8 +28,7 @@ KINDS = [
 ]
 # the plan's units, by the first part of a register's name
 UNITS = [
-    ("lane 0", r"^g_lane\[0\]$"), ("lane 1", r"^g_lane\[1\]$"), ("lane 2", r"^g_lane\[2\]$"),
-    ("lane 3", r"^g_lane\[3\]$"), ("register slave and tables", r"^(u_axil|u_tables)$"),
+    ("lane", r"^g_lane\[(\d+)\]$"), ("register slave and tables", r"^(u_axil|u_tables)$"),
     ("writer and feed", r"^(u_writer|u_feed|u_feed_gate|g_bank\[\d+\]|u_engine|u_history)$"),
     ("level collector", r"^u_level$"), ("outputs", r"^(u_rec_out|u_cost)$"),
 ]
@@ -564,8 +563,9 @@ def run(options):
         top = name.split(".")[0] if "." in name else None
         unit = None
         for label, pattern in UNITS:
-            if top and re.match(pattern, top):
-                unit = label
+            match = re.match(pattern, top) if top else None
+            if match:
+                unit = f"lane {match.group(1)}" if label == "lane" else label
         if unit:
             box = box_of(name)
             registers.append((unit, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
@@ -586,7 +586,9 @@ def run(options):
     for unit, x, y in registers:
         nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in cluster_centres.values()), default=math.inf)
         reach[unit] = max(reach.get(unit, 0.0), nearest)
-    for unit, _ in UNITS:
+    lanes = sorted({unit for unit, _, _ in registers if unit.startswith("lane ")}, key=lambda unit: int(unit[5:]))
+    units = (lanes or ["lane"]) + [label for label, _ in UNITS if label != "lane"]
+    for unit in units:
         if unit not in reach:
             fail(f"no register of the unit '{unit}' in the layout")
         elif reach[unit] > UNIT_REACH_UM:
@@ -610,7 +612,7 @@ def run(options):
     for region in sorted(regions):
         print(f"{region:<28} {regions[region][0]:>8} {regions[region][1]:>6} {regions[region][2]:>9.2f}")
     print(f"{'unit':<28} {'farthest register from a cluster (um, x + y)':>46}")
-    for unit, _ in UNITS:
+    for unit in units:
         print(f"{unit:<28} {reach.get(unit, math.inf):>46.1f}")
     if options.patch:
         in_use = {}
