@@ -21,8 +21,9 @@ PLACE_ROUTE_COMMAND = $(PLACE_ROUTE) -exit
 # the router's own summary lines of a global route: overflow against the free tracks, and the tightest area
 ROUTER_ROUTE_SUMMARY := GRT-9010|GRT-9011
 
-# the tree builder's own bounds on skew and slew (ps), which flow/cts.tcl passes on
-export TREE_BUILDER_OPTIONS := -max_skew 25 -max_slew 45
+# the tree builder's own bounds on skew and slew (ps), which flow/cts.tcl passes on; the slew aim is the design's
+# CLOCK_TREE_SLEW_PS
+export TREE_BUILDER_OPTIONS := -max_skew 25 -max_slew $(CLOCK_TREE_SLEW_PS)
 
 # equivalence of a layout netlist with the RTL, scan held off; the checker runs in a real folder with its
 # inputs one folder below, so EQUIV_DIR must not pass through a link
