@@ -470,6 +470,13 @@ final-reports: $(FINAL_DEF) flow/report.tcl $(MODE_SDC)
 	        > $(FLOW_BUILD)/logs/report_final_$$mode.log 2>&1 || exit 1; done
 	cat $(REPORTS)/final_func_summary.txt $(REPORTS)/final_shift_summary.txt
 
+# setup by path group at SS on the finished layout's parasitics: the choice loop lane by lane, the ports, the SRAMs
+.PHONY: final-path-groups
+final-path-groups: $(FINAL_DEF) $(FLOW_SDC)
+	REPORT_STAGE=final REPORT_SPEF=$(FINAL_SPEF) $(PLACE_ROUTE_COMMAND) flow/path_groups.tcl \
+	    > $(FLOW_BUILD)/logs/final_path_groups.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/final_path_groups.log; exit 1; }
+	cat $(REPORTS)/final_path_groups.txt
+
 # skew and insertion delay at the registers and SRAMs, per clock and corner
 CLOCK_TABLE := $(REPORTS)/clock_arrivals.tsv
 $(CLOCK_TABLE): $(FINAL_DEF) $(call content,flow/clock_arrivals.tcl)

@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 set stage $::env(REPORT_STAGE)
 load_stage $stage
-if {[string match *route* $stage]} {
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+} elseif {[string match *route* $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
