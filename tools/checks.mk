@@ -44,7 +44,8 @@ check-scan-self-test:
 # a pass needs exit 0, the pass line, and no unknown control output
 xcheck:
 	@mkdir -p $(CHECKS_BUILD)/xcheck
-	printf '%s\n' '-y $(CHECKS_RTL)' '-y tb/models' '+libext+.sv' tests/xcheck/xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/files.f
+	printf '%s\n' $(foreach folder,$(CHECKS_RTL),'-y $(folder)') '-y tb/models' '+libext+.sv' tests/xcheck/xcheck_tb.sv \
+	    > $(CHECKS_BUILD)/xcheck/files.f
 	$(CHECKS_POPPY) -f $(CHECKS_BUILD)/xcheck/files.f -v $(CHECKS_CELLS) --top xcheck_tb > $(CHECKS_BUILD)/xcheck/run.log 2>&1; \
 	  status=$$?; tail -n 8 $(CHECKS_BUILD)/xcheck/run.log; \
 	  test $$status -eq 0 && grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/run.log
