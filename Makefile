@@ -807,8 +807,10 @@ signoff-base:
 	$(MAKE) ECO= signoff-run
 
 # the scan chains are those of the base layout, which the ECO leaves as they are
+# RTL folders of the four-state run, searched in order: the eight-lane derivative's top file comes first
+CHECKS_RTL_FOLDERS = $(if $(filter x8,$(VARIANT)),$(ECO_COPY)/lanes8) $(dir $(DESIGN_JSON))rtl
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    CHECKS_SCAN_REPORT=$(BASE_BUILD)/scan_chains.txt CHECKS_RTL=$(dir $(DESIGN_JSON))rtl
+    CHECKS_SCAN_REPORT=$(BASE_BUILD)/scan_chains.txt CHECKS_RTL="$(CHECKS_RTL_FOLDERS)"
 SIGNOFF_LAYOUT_CHECKS := floorplan-check clocks-check m7-check views-check handoff-sdc-check spare-check \
     $(if $(VARIANT),,footprint-check)
 signoff-run: $(SYNTH_NETLIST) handoff
