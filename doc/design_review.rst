@@ -165,8 +165,10 @@ Mutants that no test shows
 
 The sign-off command's mutants check changes one bit of the RTL at a time. The changes below survive every run of
 the testbench, and no input that the interface description allows makes them visible. Each but the last was tried
-with the stimulus named in the last column. The last was drawn first in release 1.4, whose RTL change renumbered the
-draw; it rests on the reasoning given, with no run of its own.
+with the stimulus named in the last column. The last was drawn first in release 1.4, whose RTL change renumbered
+the draw; it rests on the reasoning given, with no run of its own. The eight-lane derivative's draw (release 1.7)
+left the ``arready`` change of ``rdoq_axil``, the ``error_event_q`` reset and the ``sum_clamped[0][2]`` change
+below alive; the sign-off command's own equivalence proof of the last gave no answer.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +205,15 @@ draw; it rests on the reasoning given, with no run of its own.
        of a line, which reads neither loop register. The decode stage, the neighbour lane and the line history read
        them only in the cycle after a valid compare.
      - ``short_lines`` run, stalls on every output
+   * - ``rdoq_lane``, eight lanes: the saturated value of the upper-against-lower cost difference after a level-0
+       choice (``sum_clamped[0][2]``) set to 0 or -1 instead of 131,071 or -131,072, in lane 5
+     - After a level-0 choice both candidates' coded differences are their own levels, one apart. The lower
+       candidate's rate is never the higher one, so the difference cannot saturate negative. It saturates positive
+       only through the escape term, with both magnitudes at 7 or more, so both read ``T[k][7]`` and the compare
+       is the sign of the clamped value alone, which is not negative either way. An exhaustive search of QP 4 to
+       63 and every 16-bit residual finds seven residuals that reach the branch, each with ``E`` of at least 65,438.
+     - two cases of 15 blocks, 8x8 to 32x32, at QP 5, 11 and 23 with those residuals on lane 5's lines and ``E``
+       at 0xFFFF, run outside the repository: the branch is taken 504 times and the outputs equal the model's
    * - ``rdoq_writer``: the reset of ``error_event_q``, the first cycle of the framing-error pulse, removed
      - ``error_event_q`` feeds only ``error_pulse_q``, which keeps its reset. Without its reset it loads the
        framing error of a beat transferred at the first edge at which ``rst_n`` is sampled low. That edge clears

@@ -2,22 +2,23 @@ Kodiak-RDOQ integration
 =======================
 
 ``kodiak_rdoq`` is a flat hard macro of 203.31 x 135.54 um on ASAP7, and each encoder core of the SoC instantiates
-one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the same
-pins. Release 1.6 adds the compact derivative, the 850 MHz block with register map revision 2 in an outline 20%
-smaller, with a footprint of its own (section *Compact derivative*). The grades are as in release 1.5, the
-``ERRCTL`` ECO: the layouts of release 1.3 (the base design, register map revision 1)
+one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same RTL in the same outline with the
+same pins. Release 1.6 adds the compact derivative, the 850 MHz block with register map revision 2 in an outline
+20% smaller, with a footprint of its own (section *Compact derivative*), and release 1.7 the eight-lane derivative,
+which takes a 32x32 block every 128 cycles in an outline 58% larger (section *Eight-lane derivative*). The grades
+are as in release 1.5, the ``ERRCTL`` ECO: the layouts of release 1.3 (the base design, register map revision 1)
 with the ``ERRCTL`` register (revision 2) added on spare cells and metal alone in both grades (section *ERRCTL
 change*). Its layouts are those of release 1.4. Each grade is handed over as GDS, a LEF abstract, Liberty views at
 the slow (SS) and fast (FF) corners, the gate netlist, the extracted parasitics and an SDC for each mode (``func``
 and ``shift``) and corner. ``make eco-handoff`` builds the base layout and the ECO layout and writes the whole set
 of the 850 MHz grade into ``build/handoff_errctl/``, and ``make GRADE=1000 eco-handoff`` that of the 1 GHz grade
 into ``build/handoff_1000_errctl/``. The LEF and the two Liberty views of each grade are also kept in the
-repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz), written from the ECO layouts. ``make ECO=errctl
-handoff-views``, with ``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table below from a build, and
-the ECO's sign-off fails when they differ from the views of the layout it judges. The two grades' LEF abstracts are
-identical, and ``make footprint-check`` compares them, so the placement, pins, layers and supply given below hold
-for both grades. The abstract is the same as in releases 1.1 to 1.4, and ``make ECO=errctl footprint-check-base``
-compares each grade's ECO LEF with its base layout's.
+repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz), written from the ECO layouts. ``make
+ECO=errctl handoff-views``, with ``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table below from a
+build, and the ECO's sign-off fails when they differ from the views of the layout it judges. The two grades' LEF
+abstracts are identical, and ``make footprint-check`` compares them, so the placement, pins, layers and supply
+given below hold for both grades. The abstract is the same as in releases 1.1 to 1.4, and ``make ECO=errctl
+footprint-check-base`` compares each grade's ECO LEF with its base layout's.
 
 Unless a figure names another run, the figures of this document come from the views check and the view writer run on
 the two layouts of release 1.4, which release 1.5 keeps, the layouts that the views in ``handoff/`` and
@@ -1065,6 +1066,92 @@ budgets, modes and limits are the 850 MHz grade's.
    * - static drop, ``VDD`` and ``VSS``
      - 0.99% and 0.72%
      - 1.14% and 0.87%
+
+The power and drop rest on the typical-only SRAM views, as in section *Estimates*.
+
+Eight-lane derivative
+---------------------
+
+``kodiak_rdoq_x8`` is the 850 MHz block with register map revision 2 and eight lanes, for the higher-throughput
+tier (specification, section *Eight-lane derivative*). A 32x32 block takes 128 cycles instead of 256, so the
+residual and level streams can run at their full rate of one beat a cycle, and the latency from a 32x32 block's
+last residual to its cost is at most 152 cycles (150 on the sustained workload). Its ports, registers, clocks, port
+budgets, modes and test are those of the 850 MHz grade's ``ERRCTL`` ECO, and every section above holds for it,
+except where this section says otherwise. The ``ID`` register reads ``0x4B52_0108``. ``ERRCTL`` is synthesized
+logic, so all 87 spare clusters are free.
+
+``make VARIANT=x8 handoff`` builds its layout and writes the hand-off set (GDS, LEF, SS and FF Liberty, netlist,
+SPEF, an SDC for each mode and corner) into ``build/handoff_x8/``. Its LEF and Liberty views are kept in
+``handoff/x8/``, and ``make VARIANT=x8 handoff-views`` refreshes them and the pin table below from a build. Its
+sign-off configuration (``signoff/kodiak_rdoq_x8.toml``) fails when they differ from the views of the layout it
+judges.
+
+Placement. The rules of section *Placement* hold: orientation R0, the origin's x on a multiple of 0.064 um, and a
+2.5 um halo on every edge. The die is 255.15 x 170.10 um (43,401 um2), 1.58 times the grades', with its own outline,
+pin positions and supply straps, so it takes a slot of its own.
+
+Pins. Every port keeps its edge, layer, shape and order, and the pins move along their edges with the outline
+(specification, section *Eight-lane derivative*). The table is queried from ``handoff/x8/kodiak_rdoq.lef``.
+
+.. include:: integration_pins_x8.rst
+
+Supply. The mesh has the grades' pitches and positions from the origin, and more straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width
+     - Position
+     - Extent
+   * - M9
+     - 12 ``VSS``, 12 ``VDD``
+     - 1.6 um
+     - ``VSS`` at x = 2.28 + 21.504 k um, ``VDD`` at x = 5.48 + 21.504 k um
+     - y = 1.071 to 169.029 um
+   * - M8
+     - 24 ``VSS``, 23 ``VDD``
+     - 0.544 um
+     - ``VSS`` at y = 1.808 + 7.168 k um, ``VDD`` at y = 5.392 + 7.168 k um (lower edges)
+     - x = 2.156 to 252.644 um at most
+
+Spare cells. 87 clusters of the grades' mix stand on a grid of 11 columns at x = 19.1 + 22.464 k um and 9 rows at
+y = 9.45 + 18.9 j um. The level banks cover columns 9 and 10 of rows 0 to 2 and 6 to 8, which have no cluster. The
+``lite_clk`` spare flip-flops are in ``spare_r8c4`` and ``spare_r8c5``. That makes 1,918 spare cells and 233.6 um2,
+and a register lies at most 27.8 um (x plus y) from a cluster's centre (``make VARIANT=x8 spare-check``). The names
+follow section *Spare cells*.
+
+Power. The derivative's power goal is 114.4 mW on the sustained workload, the 850 MHz grade's energy per 32x32
+block (17.22 nJ) over 128 cycles. The chip's supply must be sized for that, not for the grades' 70 mW.
+
+Figures. The whole sign-off run of the derivative's configuration in release 1.7 gave the following. The port
+budgets, modes and limits are the 850 MHz grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz grade (release 1.5)
+     - Eight-lane derivative
+   * - setup at SS, ``func``
+     - +31.8 ps
+     - +39.0 ps
+   * - hold at FF
+     - +16.9 ps
+     - +16.7 ps
+   * - register skew and latest register latency of ``clk`` at SS
+     - 30.4 ps and 254.3 ps
+     - 37.2 ps and 282.1 ps
+   * - port registers of ``clk`` within their mean at SS
+     - 24.4 ps
+     - 26.8 ps
+   * - power on the sustained workload, TT; energy per 32x32 block
+     - 57.21 mW; 17.22 nJ
+     - 82.28 mW; 12.38 nJ
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.99% and 0.72%
+     - 0.92% and 0.90%
 
 The power and drop rest on the typical-only SRAM views, as in section *Estimates*.
 

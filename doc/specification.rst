@@ -688,7 +688,7 @@ from the cell ceiling and the outline.
      - 17,123 and 4,985 um2, 52.0%
    * - spare clusters, cells, share of the cell area
      - 55, 1,214, 1.4%
-     - 87, 1,918, 1.2%
+     - 87, 1,918, 1.1%
    * - power goal on the sustained workload
      - 70 mW
      - 114.4 mW
@@ -710,17 +710,17 @@ The level banks stand at the north-east and south-east corners (x = 219.648 um),
 collector, the level output, the reconstruction queue and the cost logic between them on the east edge.
 
 Lanes. The lanes stand in a ring of eight boxes round the centre of the area between column B and the collector:
-lane 0 in the north-west, lanes 1 and 2 along the north, lane 3 in the east, lanes 4 and 5 along the south, lane
-6 in the south-west and lane 7 in the west. Each lane thus borders the lane whose choice it takes, and lane 7
-borders lane 0, which it reaches through the line history. The register slave, the 416 table flip-flops, the
-engine and the line history take the centre, so that the tables reach every lane across one boundary and their
-buses to the eight lanes are about as long as a lane box is wide (about 57 um). The lanes' horizontal stripes of
-the grades' plan were tried and rejected: each stripe is 160 um long, and the tables' buses and the lanes' own
-wires in the select stage then missed timing (run record *Release 1.7*). The placer keeps the ring by fences for its first pass
-only (``flow/lane_fences_x8.tcl``): each lane's registers, and every other cell that most of its neighbours
-assign to that lane, are held to the lane's box. A second, unfenced pass starts from that arrangement and shortens
-the wires between the boxes, and legalization, the clock tree and repair then move cells freely, so buffers
-added later have no fence to keep out of.
+lane 0 in the north-west, lanes 1 and 2 along the north, lane 3 in the east, lanes 4 and 5 along the south, lane 6
+in the south-west and lane 7 in the west. Each lane thus borders the lane whose choice it takes, and lane 7 borders
+lane 0, which it reaches through the line history. The register slave, the 416 table flip-flops, the engine and the
+line history take the centre, so that the tables reach every lane across one boundary and their buses to the eight
+lanes are about as long as a lane box is wide (about 57 um). The lanes' horizontal stripes of the grades' plan were
+tried and rejected: each stripe is 160 um long, and the tables' buses and the lanes' own wires in the select stage
+then missed timing (run record *Release 1.7: the eight-lane derivative*). The placer keeps the ring by fences for
+its first pass only (``flow/lane_fences_x8.tcl``): each lane's registers, and every other cell that most of its
+neighbours assign to that lane, are held to the lane's box. A second, unfenced pass starts from that arrangement
+and shortens the wires between the boxes, and legalization, the clock tree and repair then move cells freely, so
+buffers added later have no fence to keep out of.
 
 Pins, straps and reserve. Pins keep their edge, layer, shape and order and are moved by rule onto the larger
 outline (``make pins-x8``, as for the compact derivative): the residual pins span 73.3 to 101.8 um on the west edge
@@ -730,7 +730,7 @@ and the M8 and M9 mesh are those of the grades, whose pitches follow the M7 rese
 Spare cells. The grid keeps about the grades' reach over the larger core: 11 columns 22.464 um (416 sites) apart
 from x = 19.1 um, so that the last column stands 11.4 um from the east edge as in the grades, and 9 rows 18.9 um
 apart from y = 9.45 um, centred on the die. Twelve points fall on the level banks, which leaves 87 clusters of the
-same mix (``flow/spare_plan_x8.tcl``), 1,918 cells and 233.6 um2, about 1.2% of the cell area. The grades' pitch of
+same mix (``flow/spare_plan_x8.tcl``), 1,918 cells and 233.6 um2, 1.1% of the routed cell area. The grades' pitch of
 21.6 um was planned first and left the last column 20 um from the east edge, so registers of the collector and
 the outputs lay 33 and 35 um from a cluster, beyond the 30 um that the spare check allows.
 

@@ -7,8 +7,8 @@ specification's uncertainty, and hold slack is the worst over the corners, which
 track capacity, and DRC counts the judged markers of the sign-off command's DRC in its sampled windows. Area is
 standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures of
 each configuration: the base design of each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz,
-release 1.3's runs), its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``) and the compact
-derivative (``kodiak_rdoq_compact``, release 1.6).
+release 1.3's runs), its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``), the compact
+derivative (``kodiak_rdoq_compact``, release 1.6) and the eight-lane derivative (``kodiak_rdoq_x8``, release 1.7).
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +323,83 @@ derivative (``kodiak_rdoq_compact``, release 1.6).
      - 0
      - 75,395 (74,269 without the spares)
      - 10,532 (10,394)
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, trial A, the placer's own lane arrangement
+     - before bc80aaf (working tree)
+     - GDS, whole sign-off (``rebuilt`` and ``record`` failed: no views or row yet)
+     - +32.9
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 146,865
+     - 20,502
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, trial B, the grades' stripes, fenced
+     - before bc80aaf (working tree)
+     - global route
+     - -31.1
+     - -171.6
+     - -11.7
+     - 0
+     - not run
+     - 140,299
+     - 19,726
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, trial C, two columns and a spine, fenced
+     - before bc80aaf (working tree)
+     - global route
+     - +4.7
+     - 0
+     - -10.9
+     - 0
+     - not run
+     - 138,416
+     - 19,592
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, trial D, ring round the tables, fenced
+     - before bc80aaf (working tree)
+     - global route
+     - -22.3
+     - -22.3
+     - -6.6
+     - 0
+     - not run
+     - 138,374
+     - 19,586
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, trial E, C with an unfenced second pass
+     - before bc80aaf (working tree)
+     - global route
+     - +2.9
+     - 0
+     - -8.8
+     - 0
+     - not run
+     - 135,969
+     - 19,382
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, trial F, D with an unfenced second pass, taken forward
+     - bc80aaf
+     - global route
+     - +24.2
+     - 0
+     - -8.8
+     - 0
+     - not run
+     - 135,223
+     - 19,354
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, first layout, ``slack``, ``electrical`` and ``clocks`` only
+     - bc80aaf
+     - GDS (spare and clock checks failed)
+     - +31.7
+     - 0
+     - +17.1
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - `Release 1.7: the eight-lane derivative <14_release_1_7.rst>`_, clean checkout, whole sign-off with ``--record`` and release run
+     - feebc12
+     - GDS, whole sign-off and ``--release`` (PASS)
+     - +39.0
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 145,589 (143,671 without the spares)
+     - 20,421 (20,187)
