@@ -6,6 +6,9 @@ that a 32x32 block takes 128 cycles, the full rate of the residual and level str
 152 cycles. Its RTL is the ERRCTL copy (``make eco-copy``) with ``LANES`` = 8 set by its own design description
 (``build/eco/errctl/design_x8.json``, whose top file is the copy's with the ``LANES`` default at 8), synthesized
 afresh. It is built with ``make VARIANT=x8`` in ``build/flow_x8`` and judged by ``signoff/kodiak_rdoq_x8.toml``.
+Release 1.7 is commit e12eab7. Its design and flow files are those of feebc12, the commit that the clean-checkout
+runs below were made on, except the four-state check's RTL order (b00b249) and a report target
+(``make final-path-groups``, 6ce4be9).
 
 Synthesis
 ---------
