@@ -367,7 +367,8 @@ eight lanes, synthesis and the flow to global route with the flow's gates, the f
 layout, equivalence of the placed netlist, ``signoff run --early``, the spare-cell check of the placed layout and
 the choice loop of the eight lanes. CI (``.ci/run``) on a clean clone of b00b249 with an empty ``HOME`` ended with
 exit 0 after 2,019 s, with the release run sharing the machine, under the 60 minutes allowed for this release but
-above the 20 minutes that CI aims at.
+above the 20 minutes that CI aims at. CI on the records commit fa89734, alone on the machine, ended with exit 0
+after 2,501 s; the cause of the longer run was not looked into.
 
 Open
 ----
