@@ -44,6 +44,19 @@ FLOORPLAN_UTILIZATION := 0.52
 LANES := 4
 FLOW_LANE_FENCES :=
 CLOCK_TREE_SLEW_PS := 45
+# settings of the layout from the clock tree on (flow/cts.tcl, flow/route.tcl, flow/eco.tcl); an empty one takes
+# the script's default, which is that of every layout up to release 1.7: the tree's buffers BUFx4 to BUFx12f,
+# hold repaired to 15, 18 and 16 ps at the tree, route and ECO stages with any buffer, scan chains as stitched by
+# place, lite_clk balanced on the tree's estimate alone
+CLOCK_TREE_BUFFERS :=
+HOLD_MARGIN_TREE_PS :=
+HOLD_MARGIN_ROUTE_PS :=
+HOLD_MARGIN_ECO_PS :=
+HOLD_REPAIR_CELLS :=
+SCAN_TREE_ORDER :=
+LITE_CLK_ROUTED_BALANCE :=
+CLOCK_PORT_BUFFER :=
+CLOCK_SLEW_REPAIR :=
 ifneq ($(filter compact x8,$(VARIANT)),)
 ifneq ($(GRADE)$(ECO),850)
 $(error VARIANT=$(VARIANT) is an 850 MHz build of its own: leave GRADE and ECO unset)
@@ -62,6 +75,23 @@ FLOW_LANE_FENCES := flow/lane_fences_x8.tcl
 # a 45 ps aim builds 8 to 10 levels over this die and puts the latest register 304 ps after the clock pin at SS,
 # over the quarter period that the clock check allows; at 60 ps the tree has 6 to 8 levels
 CLOCK_TREE_SLEW_PS := 60
+# X8_LAYOUT selects the derivative's layout: 1.8 (the default), which release 1.8 signs off as kodiak_rdoq_x8 in
+# build/flow_x8, or 1.7, release 1.7's layout, rebuilt in build/flow_x8_r17 from the same netlist and plan
+X8_LAYOUT ?= 1.8
+ifeq ($(X8_LAYOUT),1.7)
+BASE_BUILD := build/flow_x8_r17
+else ifeq ($(X8_LAYOUT),1.8)
+# the fixes of release 1.8, each from the hold-buffer report on release 1.7's layout (runs/15_release_1_8.rst)
+CLOCK_SLEW_REPAIR := 1
+HOLD_MARGIN_TREE_PS := 5
+HOLD_MARGIN_ROUTE_PS := 8
+HOLD_MARGIN_ECO_PS := 14
+HOLD_REPAIR_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+SCAN_TREE_ORDER := 1
+LITE_CLK_ROUTED_BALANCE := 1
+else
+$(error X8_LAYOUT is 1.7 or 1.8, not $(X8_LAYOUT))
+endif
 endif
 ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
 $(info $(DESIGN_JSON) is missing: making the ERRCTL copy first)
@@ -131,6 +161,8 @@ REPORTS := $(FLOW_BUILD)/reports
 OPENROAD ?= openroad
 
 export FLOW_BUILD FLOW_OUTLINE FLOW_SDC FLOW_PINS FLOW_SPARE_PLAN FLOW_LANE_FENCES
+export CLOCK_TREE_BUFFERS HOLD_MARGIN_TREE_PS HOLD_MARGIN_ROUTE_PS HOLD_MARGIN_ECO_PS HOLD_REPAIR_CELLS SCAN_TREE_ORDER \
+    LITE_CLK_ROUTED_BALANCE CLOCK_PORT_BUFFER CLOCK_SLEW_REPAIR CLOCK_TREE_SLEW_PS
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 
 .PHONY: synth outline floorplan place route reports picture flow-check floorplan-check floorplan-check-fails \
@@ -293,16 +325,23 @@ KLAYOUT ?= klayout
 
 $(FLOW_BUILD)/7_cts.odb: STAGE_SCRIPT = cts.tcl
 $(FLOW_BUILD)/7_cts.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb $(FLOW_BUILD)/tree_options.txt $(call content,flow/cts.tcl)
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_route_global.odb $(FLOW_BUILD)/tree_options.txt \
+    $(call content,flow/cts.tcl flow/setup.tcl flow/scan_tree_order.tcl)
 
-# the tree builder's options, rewritten only when they change, so that the tree is rebuilt then
-$(FLOW_BUILD)/tree_options.txt: FORCE
+# the tree builder's options and the settings of each later stage, rewritten only when they change, so that the
+# stage is redone then
+STAGE_SETTINGS_tree := $(TREE_BUILDER_OPTIONS) buffers=$(CLOCK_TREE_BUFFERS) hold=$(HOLD_MARGIN_TREE_PS) \
+    cells=$(HOLD_REPAIR_CELLS) scan=$(SCAN_TREE_ORDER) port=$(CLOCK_PORT_BUFFER)
+STAGE_SETTINGS_route := hold=$(HOLD_MARGIN_ROUTE_PS) cells=$(HOLD_REPAIR_CELLS)
+STAGE_SETTINGS_eco := hold=$(HOLD_MARGIN_ECO_PS) cells=$(HOLD_REPAIR_CELLS) lite=$(LITE_CLK_ROUTED_BALANCE) \
+    slew=$(CLOCK_SLEW_REPAIR) aim=$(CLOCK_TREE_SLEW_PS)
+$(FLOW_BUILD)/%_options.txt: FORCE
 	mkdir -p $(FLOW_BUILD)
-	echo '$(TREE_BUILDER_OPTIONS)' > $@.part
+	echo '$(STAGE_SETTINGS_$*)' > $@.part
 	if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 $(FLOW_BUILD)/8_route.odb: STAGE_SCRIPT = route.tcl
 $(FLOW_BUILD)/8_route.odb: export FLOW_CORNERS = $(LATE_CORNERS)
-$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb $(call content,flow/route.tcl)
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/7_cts.odb $(FLOW_BUILD)/route_options.txt $(call content,flow/route.tcl)
 $(FLOW_BUILD)/8_route_extracted.spef: $(FLOW_BUILD)/8_route.odb $(call content,flow/extract_rc.tcl flow/via_resistance.tcl)
 	EXTRACT_DEF=$(FLOW_BUILD)/8_route.def EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -threads 4 -exit \
 	    flow/extract_rc.tcl > $(FLOW_BUILD)/logs/8_route_extract.log 2>&1 \
@@ -310,7 +349,8 @@ $(FLOW_BUILD)/8_route_extracted.spef: $(FLOW_BUILD)/8_route.odb $(call content,f
 $(FLOW_BUILD)/9_eco.odb: STAGE_SCRIPT = eco.tcl
 $(FLOW_BUILD)/9_eco.odb: export FLOW_CORNERS = $(LATE_CORNERS)
 $(FLOW_BUILD)/9_eco.odb: export ECO_SPEF = $(FLOW_BUILD)/8_route_extracted.spef
-$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_extracted.spef $(call content,flow/eco.tcl)
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_extracted.spef $(FLOW_BUILD)/eco_options.txt \
+    $(call content,flow/eco.tcl flow/lite_clk_balance.tcl flow/clock_slew.tcl)
 
 cts: $(FLOW_BUILD)/7_cts.odb
 detail-route: $(FLOW_BUILD)/8_route.odb
@@ -635,6 +675,14 @@ footprint-check:
 footprint-check-layouts: build/flow/final.def build/flow_1000/final.def
 	python3 scripts/check_footprint.py $(FOOTPRINT_LEFS) --def $^
 
+# the eight-lane derivative's new layout must give the parent release 1.7's footprint (its abstract at commit e12eab7)
+.PHONY: footprint-check-x8
+X8_RELEASE_1_7_COMMIT := e12eab7
+footprint-check-x8: $(VIEWS)/$(TOP).lef
+	mkdir -p $(FOOTPRINT_FAULTY)
+	git show $(X8_RELEASE_1_7_COMMIT):handoff/x8/$(TOP).lef > $(FOOTPRINT_FAULTY)/x8_release_1_7.lef
+	python3 scripts/check_footprint.py $(FOOTPRINT_FAULTY)/x8_release_1_7.lef $(VIEWS)/$(TOP).lef
+
 # the footprint check must reject a view with one pin moved by a track
 footprint-check-fails:
 	mkdir -p $(FOOTPRINT_FAULTY)
@@ -704,6 +752,55 @@ stage-slack: $(VIEWS)/$(TOP).lef $(FLOW_SDC) $(call content,flow/stage_slack.tcl
 	STAGE_SLACK_SPEF=$(VIEWS)/extracted.spef $(PLACE_ROUTE_COMMAND) flow/stage_slack.tcl \
 	    > $(FLOW_BUILD)/logs/stage_slack.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/stage_slack.log; exit 1; }
 	cat $(REPORTS)/stage_slack.txt
+
+# Hold repair buffers of the finished layout at FF, by stage, kind of path and unit, with the slack of those paths
+# before repair on the placement estimate and on the extraction of a sign-off run, and their area and power in
+# that run. HOLD_SIGNOFF is that run's folder.
+.PHONY: hold-report hold-report-fails
+HOLD_SIGNOFF ?= build/signoff/kodiak_rdoq$(VARIANT_SUFFIX)
+HOLD_TABLES := $(REPORTS)/hold_buffers_estimate.tsv $(REPORTS)/hold_buffers_extracted.tsv
+HOLD_REPORT_COMMAND = python3 scripts/hold_buffers.py --tree-def $(FLOW_BUILD)/7_cts.def --route-def $(FLOW_BUILD)/8_route.def
+hold-report: $(FINAL_DEF) $(FLOW_SDC) $(call content,flow/hold_buffers.tcl scripts/hold_buffers.py)
+	test -f $(HOLD_SIGNOFF)/parasitics/FF.spef || { echo "no sign-off extraction in $(HOLD_SIGNOFF)"; exit 1; }
+	FLOW_CORNERS=fast HOLD_PARASITICS=estimate HOLD_TABLE=$(REPORTS)/hold_buffers_estimate.tsv \
+	    $(PLACE_ROUTE_COMMAND) flow/hold_buffers.tcl > $(FLOW_BUILD)/logs/hold_estimate.log 2>&1 & \
+	FLOW_CORNERS=fast HOLD_PARASITICS=$(HOLD_SIGNOFF)/parasitics/FF.spef HOLD_TABLE=$(REPORTS)/hold_buffers_extracted.tsv \
+	    $(PLACE_ROUTE_COMMAND) flow/hold_buffers.tcl > $(FLOW_BUILD)/logs/hold_extracted.log 2>&1 & \
+	wait %1 && wait %2 || { tail -5 $(FLOW_BUILD)/logs/hold_*.log; exit 1; }
+	$(HOLD_REPORT_COMMAND) --estimate $(REPORTS)/hold_buffers_estimate.tsv \
+	    --extracted $(REPORTS)/hold_buffers_extracted.tsv --power $(HOLD_SIGNOFF)/power/instances.tsv \
+	    --title "hold repair buffers of $(FLOW_BUILD)" > $(REPORTS)/hold_buffers.txt \
+	    || { grep '^FAIL' $(REPORTS)/hold_buffers.txt; exit 1; }
+	cat $(REPORTS)/hold_buffers.txt
+
+# the report's test tables: the first 40 buffers of a layout, with the stage DEFs cut down to those buffers
+.PHONY: hold-report-sample
+HOLD_SAMPLE := tests/cases/hold_buffers
+hold-report-sample: $(FINAL_DEF) $(FLOW_SDC)
+	mkdir -p $(HOLD_SAMPLE)
+	FLOW_CORNERS=fast HOLD_LIMIT=40 HOLD_PARASITICS=estimate HOLD_TABLE=$(HOLD_SAMPLE)/estimate.tsv \
+	    $(PLACE_ROUTE_COMMAND) flow/hold_buffers.tcl > $(FLOW_BUILD)/logs/hold_sample.log 2>&1
+	FLOW_CORNERS=fast HOLD_LIMIT=40 HOLD_PARASITICS=$(HOLD_SIGNOFF)/parasitics/FF.spef \
+	    HOLD_TABLE=$(HOLD_SAMPLE)/extracted.tsv $(PLACE_ROUTE_COMMAND) flow/hold_buffers.tcl \
+	    >> $(FLOW_BUILD)/logs/hold_sample.log 2>&1
+	cut -f1 $(HOLD_SAMPLE)/estimate.tsv | grep '^hold' | sort -u | sed 's/^/- /; s/$$/ /' > build/hold_sample_names.txt
+	for stage in tree:7_cts route:8_route; do \
+	    { echo "# generated by make hold-report-sample from $(FLOW_BUILD)/$${stage#*:}.def: its repair buffers among the sample's"; \
+	      echo "COMPONENTS 0 ;"; grep -F -f build/hold_sample_names.txt $(FLOW_BUILD)/$${stage#*:}.def; \
+	      echo "END COMPONENTS"; } > $(HOLD_SAMPLE)/$${stage%%:*}.def; done
+
+# the report must refuse a table that is cut off
+hold-report-fails:
+	mkdir -p build/hold_report
+	head -n 40 tests/cases/hold_buffers/extracted.tsv > build/hold_report/cut.tsv
+	if python3 scripts/hold_buffers.py --estimate tests/cases/hold_buffers/estimate.tsv --extracted build/hold_report/cut.tsv \
+	    --tree-def tests/cases/hold_buffers/tree.def --route-def tests/cases/hold_buffers/route.def \
+	    > build/hold_report/cut.txt; then echo "hold buffer report passed a cut-off table"; exit 1; fi
+	grep '^FAIL: .*cut off' build/hold_report/cut.txt
+	python3 scripts/hold_buffers.py --estimate tests/cases/hold_buffers/estimate.tsv \
+	    --extracted tests/cases/hold_buffers/extracted.tsv --tree-def tests/cases/hold_buffers/tree.def \
+	    --route-def tests/cases/hold_buffers/route.def > build/hold_report/whole.txt
+	echo "hold buffer report refuses the cut-off table and reads the whole one"
 
 # the layout checks of sign-off on the final DEF and GDS
 layout-check: $(FINAL_DEF) $(GDS)
@@ -779,7 +876,8 @@ test-compact: eco-copy
 # eight lanes, and the spare cells of its placed layout
 .PHONY: test-x8
 test-x8: eco-copy
-	$(MAKE) VARIANT=x8 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci spare-check-placed check-loop
+	$(MAKE) VARIANT=x8 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci spare-check-placed check-loop \
+	    hold-report-fails
 
 .PHONY: eco-frozen
 eco-frozen: $(FINAL_DEF)
@@ -812,7 +910,7 @@ CHECKS_RTL_FOLDERS = $(if $(filter x8,$(VARIANT)),$(ECO_COPY)/lanes8) $(dir $(DE
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST) \
     CHECKS_SCAN_REPORT=$(BASE_BUILD)/scan_chains.txt CHECKS_RTL="$(CHECKS_RTL_FOLDERS)"
 SIGNOFF_LAYOUT_CHECKS := floorplan-check clocks-check m7-check views-check handoff-sdc-check spare-check \
-    $(if $(VARIANT),,footprint-check)
+    $(if $(VARIANT),,footprint-check) $(if $(filter x8,$(VARIANT)),footprint-check-x8 hold-report)
 signoff-run: $(SYNTH_NETLIST) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \

@@ -59,7 +59,8 @@ if {[info exists ::env(TREE_BUILDER_OPTIONS)]} {
     set tree_options $::env(TREE_BUILDER_OPTIONS)
 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {*}$tree_options
+    -buf_list [flow_setting CLOCK_TREE_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}] \
+    {*}$tree_options
 
 # The tree builder clocks a gate like a register, and its SRAM pin would come one gate delay later. Each gate
 # is moved up to the net in front of its leaf buffer, so that the pin is clocked about when the registers of
@@ -84,6 +85,23 @@ foreach entry $sram_gates {
     }
 }
 detailed_placement
+
+# A strong buffer at the clk pin, where asked: the pin lies on the die's edge, far from the tree's root, and the
+# port's driving cell alone would drive that wire.
+set port_buffer [flow_setting CLOCK_PORT_BUFFER ""]
+if {$port_buffer ne ""} {
+    set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set clk_place [lmap value [centre $clk_box] {expr {double($value) / $dbu}}]
+    insert_buffer -net [get_nets -of_objects [get_ports clk]] -buffer_cell $port_buffer \
+        -buffer_name clk_port_buffer -net_name clk_port -location $clk_place
+    detailed_placement
+}
+
+# scan chains in the order of the tree's leaves, where asked
+if {[flow_setting SCAN_TREE_ORDER 0]} {
+    source [file dirname [info script]]/scan_tree_order.tcl
+    detailed_placement
+}
 
 # port budgets now follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -125,7 +143,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # setup at the slow corner, hold at both with a margin for the SRAM inputs and the extraction to come
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold [flow_setting HOLD_MARGIN_TREE_PS 15]
 detailed_placement
 check_placement -verbose
 

@@ -19,11 +19,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set ::eco_extra_nets {}
+if {[flow_setting CLOCK_SLEW_REPAIR 0]} {
+    source [file dirname [info script]]/clock_slew.tcl
+}
+if {[flow_setting LITE_CLK_ROUTED_BALANCE 0]} {
+    source [file dirname [info script]]/lite_clk_balance.tcl
+}
 # Hold is repaired on sign-off's parasitics to 16 ps, which leaves the margin of release 1.1 (12.4 ps at FF) after
 # the touched nets are routed again. At 1 GHz the routed layout read 9.8 ps at FF in sign-off, on scan inputs
 # that the flow had repaired to 18 ps on its estimates.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 16
+repair_hold [flow_setting HOLD_MARGIN_ECO_PS 16]
 
 # only new and resized cells move in legalization
 set locked {}
@@ -54,6 +61,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $::eco_extra_nets {
+    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {

@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 18
+repair_hold [flow_setting HOLD_MARGIN_ROUTE_PS 18]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

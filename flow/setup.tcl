@@ -76,3 +76,37 @@ foreach vt {R L SL} {
         lappend fill_cells ${name}_ASAP7_75t_$vt
     }
 }
+
+# Settings of the layouts from the clock tree on, from the environment; the defaults are those of the layouts
+# released up to release 1.7.
+proc flow_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Hold repair to a margin in ps. With HOLD_REPAIR_CELLS set, the repair may add only those cells: they are
+# freed from the bar for this call, every other buffer is barred for it, and the bar is put back after.
+proc repair_hold {margin} {
+    set cells [flow_setting HOLD_REPAIR_CELLS ""]
+    if {$cells eq ""} {
+        repair_timing -hold -hold_margin $margin
+        return
+    }
+    set others {}
+    foreach lib_cell [get_lib_cells {*/BUF* */HB*}] {
+        if {[lsearch -exact $cells [get_name $lib_cell]] < 0} {
+            lappend others $lib_cell
+        }
+    }
+    set chosen [get_lib_cells [lmap cell $cells {string cat */ $cell}]]
+    if {[llength $chosen] == 0} {
+        error "HOLD_REPAIR_CELLS names no library cell: $cells"
+    }
+    unset_dont_use $chosen
+    set_dont_use $others
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $others
+    set_dont_use $::barred_cells
+}
