@@ -775,7 +775,7 @@ hold-report: $(FINAL_DEF) $(FLOW_SDC) $(call content,flow/hold_buffers.tcl scrip
 
 # the report's test tables: the first 40 buffers of a layout, with the stage DEFs cut down to those buffers
 .PHONY: hold-report-sample
-HOLD_SAMPLE := tests/cases/hold_buffers
+HOLD_SAMPLE := tests/hold_buffers
 hold-report-sample: $(FINAL_DEF) $(FLOW_SDC)
 	mkdir -p $(HOLD_SAMPLE)
 	FLOW_CORNERS=fast HOLD_LIMIT=40 HOLD_PARASITICS=estimate HOLD_TABLE=$(HOLD_SAMPLE)/estimate.tsv \
@@ -792,14 +792,14 @@ hold-report-sample: $(FINAL_DEF) $(FLOW_SDC)
 # the report must refuse a table that is cut off
 hold-report-fails:
 	mkdir -p build/hold_report
-	head -n 40 tests/cases/hold_buffers/extracted.tsv > build/hold_report/cut.tsv
-	if python3 scripts/hold_buffers.py --estimate tests/cases/hold_buffers/estimate.tsv --extracted build/hold_report/cut.tsv \
-	    --tree-def tests/cases/hold_buffers/tree.def --route-def tests/cases/hold_buffers/route.def \
+	head -n 40 tests/hold_buffers/extracted.tsv > build/hold_report/cut.tsv
+	if python3 scripts/hold_buffers.py --estimate tests/hold_buffers/estimate.tsv --extracted build/hold_report/cut.tsv \
+	    --tree-def tests/hold_buffers/tree.def --route-def tests/hold_buffers/route.def \
 	    > build/hold_report/cut.txt; then echo "hold buffer report passed a cut-off table"; exit 1; fi
 	grep '^FAIL: .*cut off' build/hold_report/cut.txt
-	python3 scripts/hold_buffers.py --estimate tests/cases/hold_buffers/estimate.tsv \
-	    --extracted tests/cases/hold_buffers/extracted.tsv --tree-def tests/cases/hold_buffers/tree.def \
-	    --route-def tests/cases/hold_buffers/route.def > build/hold_report/whole.txt
+	python3 scripts/hold_buffers.py --estimate tests/hold_buffers/estimate.tsv \
+	    --extracted tests/hold_buffers/extracted.tsv --tree-def tests/hold_buffers/tree.def \
+	    --route-def tests/hold_buffers/route.def > build/hold_report/whole.txt
 	echo "hold buffer report refuses the cut-off table and reads the whole one"
 
 # the layout checks of sign-off on the final DEF and GDS
