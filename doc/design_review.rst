@@ -212,8 +212,10 @@ below alive; the sign-off command's own equivalence proof of the last gave no an
        only through the escape term, with both magnitudes at 7 or more, so both read ``T[k][7]`` and the compare
        is the sign of the clamped value alone, which is not negative either way. An exhaustive search of QP 4 to
        63 and every 16-bit residual finds seven residuals that reach the branch, each with ``E`` of at least 65,438.
-     - two cases of 15 blocks, 8x8 to 32x32, at QP 5, 11 and 23 with those residuals on lane 5's lines and ``E``
-       at 0xFFFF, run outside the repository: the branch is taken 504 times and the outputs equal the model's
+     - cases ``saturation_a`` and ``saturation_b`` (15 blocks each, 8x8 to 32x32, QP 5, 11 and 23, those residuals
+       on lane 5's lines, ``E`` at 0xFFFF), played by the case testbench at eight lanes: the branch is taken 1,224
+       times, 448 of them at positions that follow a choice of level 0, and the outputs equal the model's with and
+       without the change
    * - ``rdoq_writer``: the reset of ``error_event_q``, the first cycle of the framing-error pulse, removed
      - ``error_event_q`` feeds only ``error_pulse_q``, which keeps its reset. Without its reset it loads the
        framing error of a beat transferred at the first edge at which ``rst_n`` is sampled low. That edge clears

@@ -554,6 +554,93 @@ static void case_full_scale(struct stream *stream, struct rdoq_tables *tables)
     }
 }
 
+/* residuals whose upper and lower candidates, both 7 or more, differ in cost by 2^17 or more with E at 0xFFFF, so
+   that the lane's upper-against-lower difference after a level-0 choice saturates upwards. Running the lane's
+   arithmetic over every 16-bit residual at QP 4 to 63 finds these seven and no others, each needing E of at least
+   65,438. */
+struct saturating_set {
+    int qp;
+    int count;
+    int32_t residual[4];
+};
+
+static const struct saturating_set saturating[3] = {
+    {5, 4, {-18438, -9222, 9222, 18438}},
+    {11, 1, {18444}},
+    {23, 2, {-18481, 18481}},
+};
+
+/* both candidates take T[k][7] and S, so the whole cost difference is the one the lane saturates */
+static int saturates(int qp, int32_t residual, const struct rdoq_tables *tables)
+{
+    int32_t candidate[3];
+    int64_t upper;
+    int64_t lower;
+
+    rdoq_candidates(residual, qp, candidate);
+    if (candidate[1] > -7 && candidate[1] < 7)
+        return 0;
+    upper = (int64_t)rdoq_distortion(residual, candidate[2], qp) + rdoq_rate(candidate[2], 0, tables);
+    lower = (int64_t)rdoq_distortion(residual, candidate[1], qp) + rdoq_rate(candidate[1], 0, tables);
+    return upper - lower >= 131072;
+}
+
+/* lane 5 takes line 5 of every strip of eight lines at eight lanes; with every_position clear the residuals sit on
+   even positions after a zero, so that lane 5 compares them after a choice of level 0 */
+static void saturation_blocks(struct stream *stream, const struct rdoq_tables *tables, int every_position,
+                              enum fill kind)
+{
+    static const int shapes[15][3] = {
+        {8, 8, 0}, {8, 16, 1}, {16, 8, 0}, {16, 16, 1}, {8, 32, 0}, {32, 8, 1}, {16, 32, 0}, {32, 16, 1},
+        {32, 32, 0}, {32, 32, 1}, {16, 16, 0}, {8, 8, 1}, {32, 16, 0}, {16, 32, 1}, {32, 32, 0},
+    };
+    int n;
+    int i;
+
+    for (n = 0; n < 3; n++)
+        for (i = 0; i < saturating[n].count; i++)
+            if (!saturates(saturating[n].qp, saturating[n].residual[i], tables)) {
+                fprintf(stderr, "rdoq_cases: residual %d at QP %d no longer saturates\n",
+                        (int)saturating[n].residual[i], saturating[n].qp);
+                exit(1);
+            }
+
+    for (n = 0; n < 15; n++) {
+        const struct saturating_set *set = &saturating[n % 3];
+        int lines;
+        int positions;
+        int line;
+
+        sized_block(&block, shapes[n][0], shapes[n][1], set->qp, shapes[n][2], kind);
+        lines = block.vertical ? block.width : block.height;
+        positions = block.vertical ? block.height : block.width;
+        for (line = 5; line < lines; line += 8) {
+            int position;
+            for (position = 0; position < positions; position++) {
+                int32_t value = 0;
+                if (every_position || position % 2 == 0)
+                    value = set->residual[random_range(0, set->count - 1)];
+                set_residual(&block, line, position, value);
+            }
+        }
+        push_block(stream, &block, 0, TLAST_NORMAL);
+    }
+}
+
+static void case_saturation_a(struct stream *stream, struct rdoq_tables *tables)
+{
+    make_tables(tables, 24, 6);
+    tables->escape = 0xFFFF;
+    saturation_blocks(stream, tables, 0, FILL_LAPLACE);
+}
+
+static void case_saturation_b(struct stream *stream, struct rdoq_tables *tables)
+{
+    make_unordered_tables(tables);
+    tables->escape = 0xFFFF;
+    saturation_blocks(stream, tables, 1, FILL_LARGE);
+}
+
 struct case_entry {
     const char *name;
     uint64_t seed;
@@ -576,6 +663,8 @@ static const struct case_entry cases[] = {
     {"unordered_tables", 0x4B52000B, case_unordered_tables},
     {"drops", 0x4B52000C, case_drops},
     {"full_scale", 0x4B52000D, case_full_scale},
+    {"saturation_a", 0x4B52000E, case_saturation_a},
+    {"saturation_b", 0x4B52000F, case_saturation_b},
 };
 
 static uint32_t stream_digest(const struct stream *stream, const struct rdoq_tables *tables, int lanes)

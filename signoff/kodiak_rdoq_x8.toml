@@ -46,3 +46,11 @@ top = "kodiak_rdoq_errctl_tb"
 files = ["build/eco/errctl/tb/kodiak_rdoq_errctl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stop", "+test=timing", "+test=resets", "+test=random +seed=1"]
+
+# the saturation cases, whose residuals take lane 5's upper-against-lower cost difference after a level-0 choice to
+# its positive saturation; the testbench above plays only its own list of cases
+[[extra_bench]]
+top = "kodiak_rdoq_case_tb"
+files = ["tb/kodiak_rdoq_case_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=saturation_a", "+case=saturation_b +seed=2 +gap=30 +ready=60"]
