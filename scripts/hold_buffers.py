@@ -308,6 +308,40 @@ def main():
     del delay
     print()
 
+    # each buffer under the first cause that explains it
+    causes = collections.OrderedDict([
+        ("end met the goal before repair (repair margins over the goal)", []),
+        ("scan neighbours on different leaves, under the goal", []),
+        ("further cells on an end that one delay cell could serve", []),
+        ("needed at the goal", []),
+        ("no hold path", []),
+    ])
+    by_end = collections.defaultdict(list)
+    for name, entry in buffers.items():
+        by_end[entry["worst"]["end"]].append(name)
+    for end, names in by_end.items():
+        entry = buffers[names[0]]
+        row = entry["worst"]
+        if row["slack_ps"] is None:
+            causes["no hold path"].extend(names)
+            continue
+        before = row["slack_ps"] - row["repair_delay_ps"]
+        if before >= args.goal:
+            causes["end met the goal before repair (repair margins over the goal)"].extend(names)
+        elif entry["kind"] == "scan shift into SI" and entry["share"] == "other leaves":
+            causes["scan neighbours on different leaves, under the goal"].extend(names)
+        else:
+            causes["needed at the goal"].append(names[0])
+            causes["further cells on an end that one delay cell could serve"].extend(names[1:])
+    print("causes, each buffer counted once, in this order")
+    for cause, names in causes.items():
+        line = f"  {cause:62s} {len(names):6d}  {100 * len(names) / total:5.1f}%  " \
+               f"{sum(buffers[name]['area'] for name in names):7.1f} um2"
+        if power is not None and all(name in power for name in names):
+            line += f"  {1e3 * sum(power[name][3] for name in names):6.3f} mW"
+        print(line)
+    print()
+
     if power is not None:
         missing = [name for name in buffers if name not in power]
         if missing:
