@@ -193,7 +193,9 @@ foreach chain $restitched {
         set previous_leaf $leaf
         set previous [[$inst findITerm QN] getNet]
     }
-    # the relay next to the old last flip-flop on the way to scan_out
+    # The relays that serve scan_out alone, from the port back to the first net that also has other loads,
+    # such as an inverter pair that setup repair put on the old last flip-flop's output for its functional
+    # loads. The last of them is joined to the new last flip-flop; a shared relay stays where it is.
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set buffer ""
     while {1} {
@@ -208,6 +210,7 @@ foreach chain $restitched {
         }
         set buffer $driver
         set net [[$driver findITerm A] getNet]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} break
     }
     if {$buffer eq ""} {
         error "scan_out\[$index\] has no buffer"
