@@ -1122,10 +1122,16 @@ y = 9.45 + 18.9 j um. The level banks cover columns 9 and 10 of rows 0 to 2 and 
 and a register lies at most 27.8 um (x plus y) from a cluster's centre (``make VARIANT=x8 spare-check``). The names
 follow section *Spare cells*.
 
+Test. The chains keep the lengths and ports of section *Test*, but from release 1.8 their order follows the
+built clock tree (specification, section *Eight-lane derivative*), so the spare flip-flops' neighbours on a chain
+are those of that order and the scan chain report of a build (``scan_chains.txt``) gives each chain's first and
+last flip-flop. An ECO that uses a spare flip-flop still keeps its SI and QN connections.
+
 Power. The derivative's power goal is 114.4 mW on the sustained workload, the 850 MHz grade's energy per 32x32
 block (17.22 nJ) over 128 cycles. The chip's supply must be sized for that, not for the grades' 70 mW.
 
-Figures. The whole sign-off run of the derivative's configuration in release 1.7 gave the following. The port
+Figures. The whole sign-off run of the derivative's configuration in release 1.8, on its new layout, gave the
+following. The port
 budgets, modes and limits are the 850 MHz grade's.
 
 .. list-table::
@@ -1136,22 +1142,22 @@ budgets, modes and limits are the 850 MHz grade's.
      - Eight-lane derivative
    * - setup at SS, ``func``
      - +31.8 ps
-     - +39.0 ps
+     - +30.2 ps
    * - hold at FF
      - +16.9 ps
-     - +16.7 ps
+     - +16.2 ps
    * - register skew and latest register latency of ``clk`` at SS
      - 30.4 ps and 254.3 ps
-     - 37.2 ps and 282.1 ps
+     - 30.3 ps and 275.0 ps
    * - port registers of ``clk`` within their mean at SS
      - 24.4 ps
-     - 26.8 ps
+     - 22.6 ps
    * - power on the sustained workload, TT; energy per 32x32 block
      - 57.21 mW; 17.22 nJ
-     - 82.28 mW; 12.38 nJ
+     - 81.59 mW; 12.28 nJ
    * - static drop, ``VDD`` and ``VSS``
      - 0.99% and 0.72%
-     - 0.92% and 0.90%
+     - 0.89% and 0.87%
 
 The power and drop rest on the typical-only SRAM views, as in section *Estimates*.
 

@@ -734,6 +734,18 @@ same mix (``flow/spare_plan_x8.tcl``), 1,918 cells and 233.6 um2, 1.1% of the ro
 21.6 um was planned first and left the last column 20 um from the east edge, so registers of the collector and
 the outputs lay 33 and 35 um from a cluster, beyond the 30 um that the spare check allows.
 
+Scan order and hold repair. From release 1.8 the derivative's chains are stitched again once its clock tree is
+built (``flow/scan_tree_order.tcl``): each chain keeps its clock, ports and length, but takes the flip-flops of its
+clock in the order of their path through the tree and, within a leaf, in snaking rows, so that nearly every QN to
+SI hop shares the whole clock path up to the leaf. The spare flip-flops move with the rest, so their neighbours on
+a chain come from this order. Hold is repaired to 5 ps at the tree stage, 8 ps at routing and 14 ps in the ECO on
+the extraction, with the kit's RVT delay cells (HB1xp67 to HB4xp67) alone. At routing the margin is the hold goal
+of +12.4 ps less the estimate's optimism at the fifth percentile of the repaired ends (4.9 ps, release 1.7's
+layout), and the ECO adds 1.6 ps over the goal for the nets that it routes again. The ECO also resizes a tree
+buffer whose loads see an edge slower than the tree's 60 ps aim at SS, and trims the ``lite_clk`` delay chain
+until the mean latencies of the two clocks meet on the extracted wires (run record *Release 1.8: hold buffers and
+clock tree of the eight-lane derivative*).
+
 The derivative is an implementation of its own. Its abstract, pin positions and power differ from the grades'
 ones, and it needs a slot of its own in the parent's floorplan.
 

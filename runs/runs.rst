@@ -8,7 +8,8 @@ track capacity, and DRC counts the judged markers of the sign-off command's DRC 
 standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures of
 each configuration: the base design of each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz,
 release 1.3's runs), its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``), the compact
-derivative (``kodiak_rdoq_compact``, release 1.6) and the eight-lane derivative (``kodiak_rdoq_x8``, release 1.7).
+derivative (``kodiak_rdoq_compact``, release 1.6) and the eight-lane derivative (``kodiak_rdoq_x8``, release 1.8's
+layout).
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,54 @@ derivative (``kodiak_rdoq_compact``, release 1.6) and the eight-lane derivative 
      - 0
      - 145,589 (143,671 without the spares)
      - 20,421 (20,187)
+   * - `Release 1.8: hold buffers and clock tree <15_release_1_8.rst>`_, layout 1, ``slack``, ``electrical`` and ``clocks`` only
+     - before 4ef3aa0 (working tree)
+     - GDS (own clock check failed: latest register 298.3 ps)
+     - +48.5
+     - 0
+     - +16.5
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - `Release 1.8: hold buffers and clock tree <15_release_1_8.rst>`_, layout 2
+     - before 4ef3aa0 (working tree)
+     - GDS, no sign-off run
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - not run
+     - not taken
+     - not taken
+   * - `Release 1.8: hold buffers and clock tree <15_release_1_8.rst>`_, layout 3, first whole run
+     - 3747d4e, clean checkout
+     - GDS, whole sign-off (``equiv``, ``rtl``, ``gatesim`` failed: scan_out joined through a functional inverter pair;
+       ``power``, ``ir`` and ``goals`` failed too, their messages not read before the run's folder was cleared)
+     - not taken
+     - 0
+     - not taken
+     - 0
+     - 0
+     - not taken
+     - not taken
+   * - `Release 1.8: hold buffers and clock tree <15_release_1_8.rst>`_, layout 3 corrected, whole run
+     - cf94061, clean checkout
+     - GDS, whole sign-off (``rebuilt`` failed: the committed Liberty views were the first build's)
+     - +30.2
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 138,274
+     - 19,831
+   * - `Release 1.8: hold buffers and clock tree <15_release_1_8.rst>`_, clean checkout, whole sign-off with ``--record`` and release run
+     - 545f811
+     - GDS, whole sign-off and ``--release``
+     - +30.2
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 138,274 (136,356 without the spares)
+     - 19,831

@@ -88,16 +88,16 @@ kodiak_rdoq_x8,bench_block_cycles,128
 kodiak_rdoq_x8,bench_lanes,8
 kodiak_rdoq_x8,bench_latency_cycles,150
 kodiak_rdoq_x8,block_cycles_over_target,0
-kodiak_rdoq_x8,cell_area_um2,20421.1
+kodiak_rdoq_x8,cell_area_um2,19831.1
 kodiak_rdoq_x8,core_area_um2,42487.1
 kodiak_rdoq_x8,die_area_um2,43401
 kodiak_rdoq_x8,excepted_endpoints,0
 kodiak_rdoq_x8,exceptions,2
-kodiak_rdoq_x8,hold_slack_ns,0.01672
+kodiak_rdoq_x8,hold_slack_ns,0.01617
 kodiak_rdoq_x8,latency_cycles_over_target,-2
 kodiak_rdoq_x8,period_ns,1.176
-kodiak_rdoq_x8,power_mw,82.2757
-kodiak_rdoq_x8,setup_slack_ns,0.038974
+kodiak_rdoq_x8,power_mw,81.5942
+kodiak_rdoq_x8,setup_slack_ns,0.030176
 kodiak_rdoq_x8,synth_cells,124962
 kodiak_rdoq_x8,timed_endpoints,76870
-kodiak_rdoq_x8,wire_length_um,1.05621e+06
+kodiak_rdoq_x8,wire_length_um,1.03575e+06
