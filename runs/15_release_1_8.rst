@@ -4,7 +4,7 @@ Release 1.8: hold buffers and clock tree of the eight-lane derivative
 Release 1.8 gives ``kodiak_rdoq_x8`` a new layout from the netlist, outline, pins and floorplan plan of release 1.7,
 with fewer hold buffers and a better balanced clock tree. ``make VARIANT=x8`` builds it in ``build/flow_x8``, and
 ``signoff/kodiak_rdoq_x8.toml`` signs it off as ``kodiak_rdoq_x8``. ``make VARIANT=x8 X8_LAYOUT=1.7`` rebuilds release
-1.7's layout in ``build/flow_x8_r17``. Release 1.8 is the commit that adds this record. Its design and flow files are those of
+1.7's layout in ``build/flow_x8_r17``. Release 1.8 is commit 699ed50. Its design and flow files are those of
 545f811, the commit of the clean-checkout runs below.
 
 Where the hold buffers are
@@ -352,8 +352,9 @@ The new settings enter the shared scripts as parameters whose defaults are the r
 ``flow_setting``), so the other designs and ``X8_LAYOUT=1.7`` run the commands of release 1.7. A clean clone of
 2a7d65a rebuilt both grades' base and ECO layouts, the compact derivative and release 1.7's eight-lane layout
 (``make eco-layout`` and ``make gds`` of each for each grade, ``make VARIANT=compact finish gds``, ``make
-VARIANT=x8 X8_LAYOUT=1.7 finish gds``, then ``make layout-digests`` for each). The changes after 2a7d65a touch only the new
-layout's scan step and views.
+VARIANT=x8 X8_LAYOUT=1.7 finish gds``, then ``make layout-digests`` for each). A clean clone of the release's design commit 545f811,
+whose changes after 2a7d65a touch only the new layout's scan step and views, did the same and gave the same
+checksums.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +394,9 @@ CI
 ``make test-x8`` adds the hold-buffer report's refusal of a cut-off table (``make hold-report-fails``, on the
 committed tables in ``tests/hold_buffers/``, generated from release 1.7's layout by ``make hold-report-sample``).
 Its flow through placement is that of the new layout, whose stages to global route are release 1.7's, with the
-flow's gates, equivalence of the placed netlist and ``signoff run --early``. The CI run of this release is given
-in the next commit's record.
+flow's gates, equivalence of the placed netlist and ``signoff run --early``. CI (``.ci/run``) on a clean clone of
+the release commit 699ed50 with an empty ``HOME`` ended with exit 0 after 1,837 s, under the 60 minutes allowed
+and above the 20 minutes that CI aims at.
 
 Open
 ----
@@ -414,6 +416,7 @@ Open
   (tools notes).
 - The flow's equivalence check reads the placed netlist, before the scan order step, so only sign-off's checks
   see a fault in that step; the first whole run's ``power``, ``ir`` and ``goals`` failures were not looked into.
+- CI takes 1,837 s, above its 20-minute aim.
 - Carried over: 13 masks change in the grades' ECO (held-net routing not tried), the ``error_event_q`` survivor
   reasoned only, ``ID`` unchanged, the order of a core reset after an erroneous beat, typical-only SRAM views,
   sampled DRC, random-checked ``rtl`` points, gated-branch skew in the grades, the M8 strap deviation, no
