@@ -744,11 +744,11 @@ ERRCTL change
 -------------
 
 The ECO adds ``ERRCTL`` at 0x014 (RW, cleared by ``lite_rst_n``). Its bit 0, ``stop_on_error``, stops the stream at
-a framing error. While the bit and ``STATUS.framing_error`` are both 1, no block starts after the erroneous one.
-This makes the register map revision 2, with ``ID`` unchanged. A revision 1 part (the base design, release 1.3 and
-earlier) answers a read of 0x014 with SLVERR, and a processor that takes a read error response as an external abort
-faults in the probe itself, so a driver that probes for ``ERRCTL`` needs an SoC that returns error responses to
-software.
+a framing error. When the bit is 1 from the ``clk`` edge before the one that transfers the erroneous beat, no block
+after the erroneous one starts while the bit and ``STATUS.framing_error`` are both 1. This makes the register map
+revision 2, with ``ID`` unchanged. A revision 1 part (the base design, release 1.3 and earlier) answers a read of
+0x014 with SLVERR, and a processor that takes a read error response as an external abort faults in the probe
+itself, so a driver that probes for ``ERRCTL`` needs an SoC that returns error responses to software.
 
 The RTL and bench change is ``eco/errctl.patch``, which ``make eco-copy`` applies to a copy of ``rtl/`` and ``tb/``
 in ``build/eco/errctl/``; ``rtl/`` itself stays the base design. On the layouts the change is made with spare cells

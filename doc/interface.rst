@@ -175,7 +175,7 @@ it. Revision 1 answers that read with SLVERR, revision 2 with OKAY. Offsets 0x00
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - ``framing_error`` 0; ``idle`` follows the block
      - bit 0 ``idle`` (RO), bit 1 ``framing_error`` (sticky, write 1 to clear)
    * - 0x014
      - ``ERRCTL``
@@ -199,13 +199,14 @@ it. Revision 1 answers that read with SLVERR, revision 2 with OKAY. Offsets 0x00
      - none
      - bits 15:0
 
-Unused bits read as 0. A write honours ``axil_wstrb`` byte by byte. A write to a read-only field is ignored. An
-access to an offset not in the table is answered with SLVERR and read data 0.
+A read returns the register as it stands just before the ``lite_clk`` edge at which ``axil_rvalid`` rises. Unused
+bits read as 0. A write honours ``axil_wstrb`` byte by byte. A write to a read-only field is ignored and answered
+with OKAY. An access to an offset not in the table is answered with SLVERR and read data 0.
 
 The slave serves one access at a time, from its acceptance to its response. It accepts a write when both
-``axil_awvalid`` and ``axil_wvalid`` are high, taking both in the same cycle. When a write and a read are both
-offered to an idle slave in the same cycle, the write goes first, and the read is accepted after the write's
-response has been taken, so a read of the same address returns the written value.
+``axil_awvalid`` and ``axil_wvalid`` are high, taking both in the same cycle. It takes the access offered at the
+first ``lite_clk`` edge at which it is idle, a write ahead of a read offered at that edge, so a read offered alone
+goes first, and a read that waited while the slave was busy goes behind a write offered meanwhile.
 
 Table entries are written only while ``STATUS.idle`` is 1, ``CTRL.enable`` is 0 and the core domain is out of
 reset. A table write at any other time is answered with SLVERR and changes nothing. An accepted table write
@@ -215,8 +216,9 @@ is pending when ``rst_n`` falls ends with SLVERR, and the reset behaviour below 
 either reset the slave issues no new request until it sees the acknowledge low.
 
 While the core domain is in reset, a read or write of ``STATUS`` or of a table entry is answered with SLVERR (read
-data 0). ``ID``, ``CTRL`` and ``ERRCTL`` are served as usual, so ``ERRCTL.stop_on_error`` can be cleared during a
-core reset, while ``STATUS.framing_error`` can be cleared only once the reset has ended.
+data 0). An access counts as in reset when ``rst_n`` is sampled low at the ``clk`` edge after the ``lite_clk`` edge
+that accepts it. ``ID``, ``CTRL`` and ``ERRCTL`` are served as usual, so ``ERRCTL.stop_on_error`` can be cleared
+during a core reset, while ``STATUS.framing_error`` can be cleared only once the reset has ended.
 
 Reset behaviour
 ---------------
@@ -247,7 +249,9 @@ Reset behaviour
      - A block already accepted completes. No new block starts, since ``CTRL.enable`` is 0. A stop at a
        framing error ends, because ``ERRCTL`` and ``STATUS.framing_error`` are cleared.
      - The slave drops any access in progress, and ``CTRL``, ``ERRCTL`` and ``STATUS.framing_error`` are
-       cleared. The master holds its ``valid`` signals low, as AXI4 requires of the interface reset.
+       cleared. For a dropped table write, the entry keeps its old value when ``lite_rst_n`` is first sampled low
+       at one of the two ``lite_clk`` edges after the one that accepted the write, and holds the new value when it
+       comes later. The master holds its ``valid`` signals low, as AXI4 requires of the interface reset.
    * - first cycle after ``lite_rst_n`` rises
      - unchanged
      - An access offered in this cycle is accepted and served normally.
@@ -263,15 +267,16 @@ Where two requests can meet on one address or resource, the outcome is as follow
 
    * - Requests
      - Outcome
-   * - AXI4-Lite read and write offered in the same cycle to an idle slave, any addresses
-     - The write is accepted first. The read is accepted after the write response has been taken, so a read of
-       the same address returns the written value.
+   * - AXI4-Lite read and write, any addresses
+     - The slave takes them in the order given in section *Registers*. A read taken after a write of the same
+       address returns the written value.
    * - Table write while the block is busy or ``CTRL.enable`` is 1
      - SLVERR, entry unchanged.
    * - Table write in the first cycle that ``STATUS.idle`` reads 1 after a block
      - Accepted (OKAY) if ``CTRL.enable`` is 0; the block that follows uses the new entry.
    * - Residual beats while ``CTRL.enable`` is 0
-     - A first beat is not accepted. A block already started completes. Table writes stay possible.
+     - A first beat is not accepted once the clearing write has reached ``res_tready`` (specification, section
+       *Starting and stopping*). A block already started completes. Table writes stay possible.
    * - ``CTRL.enable`` cleared in the middle of a block
      - The block completes normally; the next first beat is not accepted.
    * - Writer and engine on one residual slot
@@ -288,25 +293,24 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Framing error and a write of 1 to ``STATUS.framing_error`` in the same cycle
      - The order is free: the bit may read 1 or 0 afterwards. Software clears it before the next check. With
        ``ERRCTL.stop_on_error`` at 1 the stream stays stopped if the bit reads 1, and runs on if it reads 0.
-   * - Framing error while ``ERRCTL.stop_on_error`` is 1
+   * - Framing error while ``ERRCTL.stop_on_error`` is 1 from the ``clk`` edge before the erroneous beat
      - The erroneous block and every block already started complete. From the beat after the erroneous one, no
        first beat is accepted while ``ERRCTL.stop_on_error`` and ``STATUS.framing_error`` are both 1, as if
        ``CTRL.enable`` were 0. After a missing ``res_tlast`` the beats through the next ``res_tlast`` are still
        accepted and dropped.
    * - ``ERRCTL.stop_on_error`` set while ``STATUS.framing_error`` is already 1
-     - The gate closes as after a new framing error. From the ``clk`` edge after the ``lite_clk`` edge at which
-       ``axil_bvalid`` rises, ``res_tready`` is low whenever the next beat would be a first beat. A block
-       already started completes.
+     - The gate closes. A first beat can still be transferred at L+1 and none from L+2, L being the ``lite_clk``
+       edge at which ``axil_bvalid`` rises. A block already started completes.
    * - Write of 1 to ``STATUS.framing_error`` or of 0 to ``ERRCTL.stop_on_error`` while a first beat waits on
        a stop
-     - The write takes effect at the ``lite_clk`` edge at which ``axil_bvalid`` rises, and ``res_tready`` can
-       rise at the next ``clk`` edge, as after a write of 1 to ``CTRL.enable``. The waiting beat is
-       accepted if ``CTRL.enable`` is 1.
+     - As after a write of 1 to ``CTRL.enable``, the write takes effect at the ``lite_clk`` edge L at which
+       ``axil_bvalid`` rises. If ``CTRL.enable`` is 1, ``res_tready`` rises at L+1 and the waiting beat is
+       transferred at L+2, unless the writer waits for a free residual slot.
    * - Write of ``ERRCTL`` in the same cycle as a framing error
-     - The order is free. After a write of 1 the stream stops behind the erroneous block or, when the next
-       block's first beat follows at once, behind that block. It stops in either case, because
-       ``STATUS.framing_error`` stays 1. After a write of 0 the stream either runs on or holds its next first
-       beat for a few cycles.
+     - The order is free. After a write of 1 the stream stops behind the erroneous block or behind a block whose
+       first beat is transferred at L+1 at the latest, L being the ``lite_clk`` edge at which ``axil_bvalid``
+       rises. It stops in either case, because ``STATUS.framing_error`` stays 1. After a write of 0 the stream
+       either runs on or holds its next first beat for a few cycles.
    * - Table write while the stream is stopped at a framing error and ``CTRL.enable`` is 1
      - SLVERR, entry unchanged, as for any table write with ``CTRL.enable`` at 1. With ``CTRL.enable`` at 0 the
        write is accepted once ``STATUS.idle`` reads 1, which it does when the blocks already accepted have left.

@@ -126,35 +126,40 @@ The writer counts beats against ``W*H/8``.
   ``STATUS.framing_error`` is set. The next beat is the first beat of a new block.
 * The counted last beat without ``res_tlast``: the block ends at its count and ``STATUS.framing_error`` is set.
   The following beats are accepted and dropped up to and including the next beat with ``res_tlast``. Dropping
-  depends on neither ``CTRL.enable`` nor ``ERRCTL``.
+  depends on neither ``CTRL.enable`` nor ``ERRCTL``, and ``res_tready`` stays high while beats are dropped.
 
 The beat count and ``res_tlast`` are the only framing inputs. A block ends at whichever of the two comes first.
 
 Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
 
-``CTRL.enable`` gates only the acceptance of a block's first beat. While it is 0, ``res_tready`` is low whenever
-the next beat would be a first beat. Every block whose first beat was accepted runs to completion. Clearing
-``enable`` in the middle of a block changes nothing for that block.
+``CTRL.enable`` gates only the acceptance of a block's first beat. While the gate is closed, ``res_tready`` is low
+whenever the next beat would be a first beat. Every block whose first beat was accepted runs to completion.
+Clearing ``enable`` in the middle of a block changes nothing for that block.
 
 ``ERRCTL.stop_on_error`` lets software stop the stream at a framing error and inspect it. While the bit is 1, a
-framing error gates first beats as ``CTRL.enable`` = 0 does. Counted from the ``clk`` edge E that transfers the
-erroneous beat, no first beat is transferred at E+1 or at any later edge while both ``ERRCTL.stop_on_error`` and
-``STATUS.framing_error`` are 1, so no block after the erroneous one starts. ``STATUS.framing_error`` is set at E+1
-or E+2, whichever is a ``lite_clk`` edge, and until then the writer's own record of the error holds the gate closed,
-in the cycle of the erroneous beat and in the two cycles of the held pulse. The erroneous block and every block
-already started complete. After a missing ``res_tlast`` the following beats are still accepted and dropped through
-the next beat with ``res_tlast``, so the drop does not stall. Writing 1 to ``STATUS.framing_error`` or 0 to
-``ERRCTL.stop_on_error`` opens the gate again, with the same timing as a write of 1 to ``CTRL.enable``: the bit
-changes at the ``lite_clk`` edge L at which ``axil_bvalid`` rises, ``res_tready`` can rise at L+1, and the waiting
-first beat is transferred at L+2 at the earliest. Because the gate is closed whenever both bits are 1, setting
-``ERRCTL.stop_on_error`` while ``STATUS.framing_error`` is still 1 from an earlier error also stops the stream at
-the next first beat, so software clears the status bit first. The bit is 0 after ``lite_rst_n``, which gives the
-behaviour of register map revision 1, where a framing error only sets ``STATUS.framing_error``.
+framing error gates first beats as ``CTRL.enable`` = 0 does. Let E be the ``clk`` edge that transfers the
+erroneous beat. When ``ERRCTL.stop_on_error`` is 1 from the ``clk`` edge before E, no first beat is transferred
+from E+1 on while both ``ERRCTL.stop_on_error`` and ``STATUS.framing_error`` are 1, so no block after the erroneous
+one starts. ``STATUS.framing_error`` is set at E+1 or E+2, whichever is a ``lite_clk`` edge, and until then the
+writer's own record of the error holds the gate closed, in the cycle of the erroneous beat and in the two cycles of
+the held pulse. The erroneous block and every block already started complete. After a missing ``res_tlast`` the
+following beats are still accepted and dropped through the next beat with ``res_tlast``, so the drop does not
+stall. Writing 1 to ``STATUS.framing_error`` or 0 to ``ERRCTL.stop_on_error`` opens the gate again. The gate closes
+whenever both bits become 1, so setting ``ERRCTL.stop_on_error`` while ``STATUS.framing_error`` is still 1 from an
+earlier error also stops the stream, and software clears the status bit first. The bit is 0 after ``lite_rst_n``,
+which gives the behaviour of register map revision 1, where a framing error only sets ``STATUS.framing_error``.
+
+A write to ``CTRL.enable``, ``ERRCTL`` or ``STATUS.framing_error`` lands at the ``lite_clk`` edge L at which
+``axil_bvalid`` rises and reaches ``res_tready`` at the ``clk`` edge L+1. After a write that closes the gate, a
+first beat can still be transferred at L+1 and none from L+2. After one that opens it, ``res_tready`` rises at L+1
+and a waiting first beat is transferred at L+2, unless the writer waits for a free residual slot.
 
 The block is *idle* when every block whose first beat has been accepted has had its ``cost_valid`` asserted. A
 partly received block, a full residual slot and a block anywhere between the feed and its ``cost_valid`` all make
-it busy. ``STATUS.idle`` is this signal. Dropping beats after a missing ``res_tlast`` does not make it busy.
+it busy. ``STATUS.idle`` is this signal. It falls at the ``clk`` edge that transfers a block's first beat and rises
+one ``clk`` cycle after the last block's cost is first offered on ``cost_valid``. Dropping beats after a missing
+``res_tlast`` does not make it busy.
 
 Quantization
 ------------
@@ -272,8 +277,8 @@ cycles behind lane 0, so it decides position ``j`` one cycle after lane ``i - 1`
 significance in a register.
 
 The engine reads one position of a strip a cycle. A 32x32 block takes exactly ``1024 / N`` read cycles. Blocks
-whose lines have ``N`` positions or fewer pay one extra cycle between strips. The next block may start in the cycle
-after its predecessor's last read.
+whose lines have ``N`` positions or fewer start a strip every ``N + 1`` cycles. The next block may start in the
+cycle after its predecessor's last read.
 
 Residual storage
 ----------------
