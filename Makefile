@@ -12,25 +12,18 @@ else
 $(error GRADE is 850 or 1000, not $(GRADE))
 endif
 
-# ECO=errctl builds and judges the ERRCTL ECO (register map revision 2) in place of the base design (revision 1):
-# the copy of the sources in build/eco/errctl with eco/errctl.patch applied, and the base layout with
-# eco/errctl_GRADE.tsv wired into its spare cells. Its copy must exist (make eco-copy) before make reads its
-# design description.
+# ECO selects a metal-only change, built and judged in place of the layout that it starts from. ECO=errctl is the
+# ERRCTL ECO (register map revision 2) on a grade's base layout (revision 1), from the copy of the sources in
+# build/eco/errctl with eco/errctl.patch applied. ECO=table_reset holds table writes and their acknowledge off at
+# the first edge after a core reset, from the copy in build/eco/table_reset with eco/table_reset.patch applied
+# after it, on a grade's ERRCTL ECO layout or on a derivative's layout. Each ECO wires the committed spare-cell
+# patch eco/NAME_GRADE.tsv or eco/NAME_VARIANT.tsv, which its start layout must give again.
 ECO ?=
-ECO_COPY := build/eco/errctl
-BASE_BUILD := build/flow$(GRADE_SUFFIX)
-ifeq ($(ECO),)
-DESIGN_JSON := design$(GRADE_SUFFIX).json
-VARIANT_SUFFIX := $(GRADE_SUFFIX)
-else ifeq ($(ECO),errctl)
-DESIGN_JSON := $(ECO_COPY)/design$(GRADE_SUFFIX).json
-VARIANT_SUFFIX := $(GRADE_SUFFIX)_errctl
-ifeq ($(wildcard $(DESIGN_JSON)),)
-$(error $(DESIGN_JSON) is missing: make eco-copy writes it)
-endif
-else
-$(error ECO is empty or errctl, not $(ECO))
-endif
+ERRCTL_COPY := build/eco/errctl
+TABLE_RESET_COPY := build/eco/table_reset
+LAYOUT_JSON := design$(GRADE_SUFFIX).json
+LAYOUT_SUFFIX := $(GRADE_SUFFIX)
+LAYOUT_BUILD := build/flow$(GRADE_SUFFIX)
 
 # VARIANT=compact builds the compact derivative: the ERRCTL copy's sources (register map revision 2) synthesized
 # afresh at 850 MHz and laid out in its own smaller outline, with its own pins, spare-cell plan, build folder and
@@ -58,12 +51,12 @@ LITE_CLK_ROUTED_BALANCE :=
 CLOCK_PORT_BUFFER :=
 CLOCK_SLEW_REPAIR :=
 ifneq ($(filter compact x8,$(VARIANT)),)
-ifneq ($(GRADE)$(ECO),850)
-$(error VARIANT=$(VARIANT) is an 850 MHz build of its own: leave GRADE and ECO unset)
+ifneq ($(GRADE)$(filter-out table_reset,$(ECO)),850)
+$(error VARIANT=$(VARIANT) is an 850 MHz build of its own: leave GRADE unset and ECO unset or table_reset)
 endif
-DESIGN_JSON := $(ECO_COPY)/design_$(VARIANT).json
-VARIANT_SUFFIX := _$(VARIANT)
-BASE_BUILD := build/flow_$(VARIANT)
+LAYOUT_JSON := $(ERRCTL_COPY)/design_$(VARIANT).json
+LAYOUT_SUFFIX := _$(VARIANT)
+LAYOUT_BUILD := build/flow_$(VARIANT)
 FLOW_OUTLINE := flow/outline_$(VARIANT).tcl
 FLOW_PINS := flow/pins_$(VARIANT).tcl
 FLOW_SPARE_PLAN := flow/spare_plan_$(VARIANT).tcl
@@ -79,7 +72,10 @@ CLOCK_TREE_SLEW_PS := 60
 # build/flow_x8, or 1.7, release 1.7's layout, rebuilt in build/flow_x8_r17 from the same netlist and plan
 X8_LAYOUT ?= 1.8
 ifeq ($(X8_LAYOUT),1.7)
-BASE_BUILD := build/flow_x8_r17
+LAYOUT_BUILD := build/flow_x8_r17
+ifneq ($(ECO),)
+$(error release 1.7's layout of the eight-lane derivative takes no ECO)
+endif
 else ifeq ($(X8_LAYOUT),1.8)
 # the fixes of release 1.8, each from the hold-buffer report on release 1.7's layout (runs/15_release_1_8.rst)
 CLOCK_SLEW_REPAIR := 1
@@ -93,15 +89,47 @@ else
 $(error X8_LAYOUT is 1.7 or 1.8, not $(X8_LAYOUT))
 endif
 endif
+else ifneq ($(VARIANT),)
+$(error VARIANT is empty, compact or x8, not $(VARIANT))
+endif
+
+ifeq ($(ECO),)
+DESIGN_JSON := $(LAYOUT_JSON)
+BASE_BUILD := $(LAYOUT_BUILD)
+FLOW_BUILD := $(LAYOUT_BUILD)
+VARIANT_SUFFIX := $(LAYOUT_SUFFIX)
+else ifeq ($(ECO),errctl)
+ifneq ($(VARIANT),)
+$(error the derivatives hold ERRCTL in their own synthesis: ECO=errctl is for the grades)
+endif
+ECO_COPY := $(ERRCTL_COPY)
+BASE_BUILD := $(LAYOUT_BUILD)
+ECO_SPARE_PATCHES := eco/errctl_$(GRADE).tsv
+ECO_PATCH_SCRIPTS := scripts/eco_patch.py
+else ifeq ($(ECO),table_reset)
+ECO_COPY := $(TABLE_RESET_COPY)
+BASE_BUILD := $(if $(VARIANT),$(LAYOUT_BUILD),$(ERRCTL_COPY)/flow$(GRADE_SUFFIX))
+ECO_SPARE_PATCHES := $(if $(VARIANT),,eco/errctl_$(GRADE).tsv) eco/table_reset_$(or $(VARIANT),$(GRADE)).tsv
+ECO_PATCH_SCRIPTS := scripts/eco_patch_table_reset.py scripts/eco_patch.py
+else
+$(error ECO is empty, errctl or table_reset, not $(ECO))
+endif
+ifneq ($(ECO),)
+DESIGN_JSON := $(ECO_COPY)/design$(LAYOUT_SUFFIX).json
+FLOW_BUILD := $(ECO_COPY)/flow$(LAYOUT_SUFFIX)
+VARIANT_SUFFIX := $(LAYOUT_SUFFIX)_$(ECO)
+ECO_SPARE_PATCH := $(lastword $(ECO_SPARE_PATCHES))
+endif
+
+# a description in a copy of the sources is read as make starts, so the copies are made first where it is missing
+ifneq ($(filter build/eco/%,$(DESIGN_JSON)),)
 ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
-$(info $(DESIGN_JSON) is missing: making the ERRCTL copy first)
-$(shell $(MAKE) --no-print-directory VARIANT= eco-copy 1>&2)
+$(info $(DESIGN_JSON) is missing: making the copies of the sources first)
+$(shell $(MAKE) --no-print-directory VARIANT= ECO= eco-copy 1>&2)
 ifneq ($(shell test -f $(DESIGN_JSON) && echo found),found)
 $(error $(DESIGN_JSON) is still missing after make eco-copy)
 endif
 endif
-else ifneq ($(VARIANT),)
-$(error VARIANT is empty, compact or x8, not $(VARIANT))
 endif
 SIGNOFF_CONFIG := signoff/kodiak_rdoq$(VARIANT_SUFFIX).toml
 SIGNOFF_THREADS ?= 8
@@ -135,9 +163,8 @@ TOP := kodiak_rdoq
 CLK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(1000 * [c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]))' $(DESIGN_JSON))
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-# the grade's own build folder, and the ECO's beside the copy; FLOW_BUILD is exported to the layout scripts, so a
-# make called from another grade's make would take that grade's folder from the environment if this were a default
-FLOW_BUILD := $(if $(ECO),$(ECO_COPY)/flow$(GRADE_SUFFIX),$(BASE_BUILD))
+# FLOW_BUILD, set above, is exported to the layout scripts, so it is set with := there: a make called from another
+# build's make would take that build's folder from the environment if it were a default
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_OUTLINE ?= flow/outline.tcl
@@ -272,10 +299,10 @@ flow-check: $(FLOW_BUILD)/5_place_detail.odb $(MODE_SDC) $(call content,flow/che
 	tail -1 $(FLOW_BUILD)/logs/check.log
 
 # in ECO mode the base layout's, whose cells the ECO leaves in place
-floorplan-check: $(BASE_BUILD)/5_place_detail.odb
+floorplan-check: $(LAYOUT_BUILD)/5_place_detail.odb
 	mkdir -p $(REPORTS)
-	python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) --floorplan $(BASE_BUILD)/1_floorplan.def \
-	    --placed $(BASE_BUILD)/5_place_detail.def > $(REPORTS)/floorplan_check.txt \
+	python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) --floorplan $(LAYOUT_BUILD)/1_floorplan.def \
+	    --placed $(LAYOUT_BUILD)/5_place_detail.def > $(REPORTS)/floorplan_check.txt \
 	    || { grep -E '^FAIL|check:' $(REPORTS)/floorplan_check.txt; exit 1; }
 	tail -1 $(REPORTS)/floorplan_check.txt
 
@@ -356,27 +383,37 @@ cts: $(FLOW_BUILD)/7_cts.odb
 detail-route: $(FLOW_BUILD)/8_route.odb
 eco: $(FLOW_BUILD)/9_eco.odb
 
-# The ERRCTL ECO. make eco-copy applies eco/errctl.patch to a copy of rtl/ and tb/ and writes the copy's design
-# descriptions; the patch must apply exactly, without fuzz or offset. In ECO mode the stage reads the base layout
-# that make builds from the sources, writes the spare-cell patch from it with scripts/eco_patch.py, which must equal
-# the committed eco/errctl_GRADE.tsv, and wires it in; the base build folder is left as it is.
+# The ECOs' copies of the sources. make eco-copy applies eco/errctl.patch to a copy of rtl/ and tb/, and
+# eco/table_reset.patch after it to a second copy, and writes each copy's design descriptions; every patch must
+# apply exactly, without fuzz or offset. An ECO's stage reads its start layout, writes the spare-cell patch from it,
+# which must equal the committed one, and wires it in, leaving the start's build folder as it is.
 ECO_SOURCE_PATCH := eco/errctl.patch
+TABLE_RESET_SOURCE_PATCH := eco/table_reset.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv) $(shell find tb -type f) design.json design_1000.json)
 PATCH_COMMAND := patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
 
-.PHONY: eco-copy eco-copy-fails eco-layout
-eco-copy: $(ECO_COPY)/design.json
-$(ECO_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) scripts/eco_design.py $(ECO_SOURCES))
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/lanes8 && mkdir -p $(ECO_COPY)
-	cp -r rtl tb $(ECO_COPY)/
-	$(PATCH_COMMAND) -d $(ECO_COPY) < $(ECO_SOURCE_PATCH) > $(ECO_COPY)/patch.log 2>&1 \
-	    || { cat $(ECO_COPY)/patch.log; exit 1; }
-	! grep -E 'offset|fuzz' $(ECO_COPY)/patch.log
-	python3 scripts/eco_design.py design_1000.json $(ECO_COPY) > $(ECO_COPY)/design_1000.json
-	python3 scripts/eco_design.py design.json $(ECO_COPY) > $(ECO_COPY)/design_compact.json
-	python3 scripts/eco_design.py design.json $(ECO_COPY) --lanes 8 --lanes-folder $(ECO_COPY)/lanes8 \
-	    > $(ECO_COPY)/design_x8.json
-	python3 scripts/eco_design.py design.json $(ECO_COPY) > $@
+# copy_sources FOLDER, PATCHES, EXTRA DESCRIPTION OPTIONS
+define copy_sources
+rm -rf $(1)/rtl $(1)/tb $(1)/lanes8 $(1)/patch.log && mkdir -p $(1)
+cp -r rtl tb $(1)/
+for patch in $(2); do $(PATCH_COMMAND) -d $(1) < $$patch >> $(1)/patch.log 2>&1 \
+    || { cat $(1)/patch.log; exit 1; }; done
+! grep -E 'offset|fuzz' $(1)/patch.log
+python3 scripts/eco_design.py design_1000.json $(1) $(3) > $(1)/design_1000.json
+python3 scripts/eco_design.py design.json $(1) $(3) > $(1)/design_compact.json
+python3 scripts/eco_design.py design.json $(1) $(3) --lanes 8 --lanes-folder $(1)/lanes8 > $(1)/design_x8.json
+python3 scripts/eco_design.py design.json $(1) $(3) > $(1)/design.json
+endef
+
+.PHONY: eco-copy eco-copy-fails eco-layout table-cut-fails
+eco-copy: $(ERRCTL_COPY)/design.json $(TABLE_RESET_COPY)/design.json
+$(ERRCTL_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) scripts/eco_design.py $(ECO_SOURCES))
+	$(call copy_sources,$(ERRCTL_COPY),$(ECO_SOURCE_PATCH))
+
+# the table-cut test of the copy's bench runs in every description of the copy
+$(TABLE_RESET_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) $(TABLE_RESET_SOURCE_PATCH) scripts/eco_design.py \
+    $(ECO_SOURCES))
+	$(call copy_sources,$(TABLE_RESET_COPY),$(ECO_SOURCE_PATCH) $(TABLE_RESET_SOURCE_PATCH),--test table_cut)
 
 # the copy must not be made from sources that the patch no longer fits
 ECO_COPY_FAULTY := build/eco/faulty
@@ -391,19 +428,37 @@ eco-copy-fails:
 	grep 'FAILED' $(ECO_COPY_FAULTY)/patch.log
 	echo "the patch does not apply to the changed sources"
 
-# the base layout, then the ECO's copy and layout, and the ECO's hand-off set
+# the table-cut test must fail on the copy's bench with the ERRCTL copy's rdoq_tables.sv, which lacks the mend
+TABLE_CUT_FAULTY := build/eco/table_cut_faulty
+table-cut-fails: eco-copy
+	rm -rf $(TABLE_CUT_FAULTY) && mkdir -p $(TABLE_CUT_FAULTY)
+	cp -r $(TABLE_RESET_COPY)/rtl $(TABLE_RESET_COPY)/tb $(TABLE_CUT_FAULTY)/
+	cp $(ERRCTL_COPY)/rtl/rdoq_tables.sv $(TABLE_CUT_FAULTY)/rtl/
+	! cmp -s $(TABLE_RESET_COPY)/rtl/rdoq_tables.sv $(TABLE_CUT_FAULTY)/rtl/rdoq_tables.sv
+	if $(MAKE) --no-print-directory sim-poppy-table_cut SIM_BUILD=$(TABLE_CUT_FAULTY)/sim \
+	    SIM_RTL="$$(echo $(TABLE_CUT_FAULTY)/rtl/*.sv $(TABLE_CUT_FAULTY)/tb/models/*.sv)" \
+	    SIM_BENCH=$(TABLE_CUT_FAULTY)/tb/kodiak_rdoq_tb.sv > $(TABLE_CUT_FAULTY)/make.log 2>&1; then \
+	    cat $(TABLE_CUT_FAULTY)/make.log; echo "the table-cut test passed the unmended tables"; exit 1; fi
+	grep -E '^ERROR|FAIL' $(TABLE_CUT_FAULTY)/make.log | head -5
+	grep -q '^ERROR.*rst_n low at edges 4 to 5 after its acceptance (2 cycles)' \
+	    $(TABLE_CUT_FAULTY)/sim/poppy/table_cut.log || { echo "not caught: a two-cycle reset from edge 4"; exit 1; }
+	echo "the table-cut test fails on the unmended tables"
+
+# the start layouts, then each ECO's copy and layout, and the delivered ECO's hand-off set
 .PHONY: eco-handoff layout-digests layout-digests-fails
 eco-layout: eco-copy
 	$(MAKE) ECO= finish
-	$(MAKE) ECO=errctl finish
+	$(if $(VARIANT),,$(MAKE) ECO=errctl finish)
+	$(MAKE) ECO=table_reset finish
 
 eco-handoff: eco-layout
-	$(MAKE) ECO=errctl handoff
+	$(MAKE) ECO=table_reset handoff
 
-# checksums of the base and ECO layouts, or of a derivative's layout: the final DEF, and the GDS with its write
-# dates set to zero
-ECO_FLOW_BUILD := $(ECO_COPY)/flow$(GRADE_SUFFIX)
-DIGEST_BUILDS := $(BASE_BUILD) $(if $(VARIANT),,$(ECO_FLOW_BUILD))
+# checksums of the layouts of a grade or derivative, its ECOs' too: the final DEF, and the GDS with its write dates
+# set to zero
+ECO_FLOW_BUILD := $(ERRCTL_COPY)/flow$(GRADE_SUFFIX)
+DIGEST_BUILDS := $(LAYOUT_BUILD) $(if $(VARIANT),,$(ECO_FLOW_BUILD)) \
+    $(if $(filter build/flow_x8_r17,$(LAYOUT_BUILD)),,$(TABLE_RESET_COPY)/flow$(LAYOUT_SUFFIX))
 layout-digests:
 	sha256sum $(addsuffix /final.def,$(DIGEST_BUILDS))
 	python3 scripts/gds_digest.py $(addsuffix /$(TOP).gds,$(DIGEST_BUILDS))
@@ -416,11 +471,10 @@ layout-digests-fails:
 	    echo "GDS digest passed a cut-off stream"; exit 1; fi
 	grep '^FAIL: .*cut off' build/digest/cut.txt
 
-ECO_SPARE_PATCH := eco/errctl_$(GRADE).tsv
-ECO_PATCH_COMMAND = python3 scripts/eco_patch.py $(BASE_BUILD)/$(TOP).v $(BASE_BUILD)/final.def
+ECO_PATCH_COMMAND = python3 $(firstword $(ECO_PATCH_SCRIPTS)) $(BASE_BUILD)/$(TOP).v $(BASE_BUILD)/final.def
 
 .PHONY: eco-patch eco-checks
-$(FLOW_BUILD)/eco_patch.tsv: $(call content,$(BASE_BUILD)/final.def $(BASE_BUILD)/$(TOP).v scripts/eco_patch.py \
+$(FLOW_BUILD)/eco_patch.tsv: $(call content,$(BASE_BUILD)/final.def $(BASE_BUILD)/$(TOP).v $(ECO_PATCH_SCRIPTS) \
     $(ECO_SPARE_PATCH)) | $(FLOW_BUILD)/logs
 	$(ECO_PATCH_COMMAND) --out $@.new --report $(REPORTS)/eco_patch.txt > /dev/null
 	cmp $@.new $(ECO_SPARE_PATCH) || { echo "the base layout gives another patch than $(ECO_SPARE_PATCH)"; exit 1; }
@@ -699,7 +753,7 @@ footprint-check-fails:
 .PHONY: spare-check spare-check-placed spare-check-fails
 SPARE_CHECK = python3 scripts/check_spares.py --plan $(FLOW_SPARE_PLAN)
 # the final layout of the functional ECO is checked against its patch
-SPARE_PATCH = $(if $(filter 10_functional_eco,$(FINAL_STAGE)),--patch $(ECO_SPARE_PATCH))
+SPARE_PATCH = $(if $(filter 10_functional_eco,$(FINAL_STAGE)),$(addprefix --patch ,$(ECO_SPARE_PATCHES)))
 spare-check: $(FINAL_DEF) $(call content,$(FLOW_SPARE_PLAN) scripts/check_spares.py)
 	mkdir -p $(REPORTS)
 	$(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree $(SPARE_PATCH) > $(REPORTS)/spare_check.txt \
@@ -727,7 +781,8 @@ spare-check-fails: $(FLOW_BUILD)/5_place_detail.odb
 spare-check-patch-fails: $(FINAL_DEF)
 	awk -F'\t' 'NR == FNR { if ($$1 == "use" && $$4 != "SDFHx1" && left == "") left = $$2; next } $$2 != left' \
 	    $(ECO_SPARE_PATCH) $(ECO_SPARE_PATCH) > $(FLOW_BUILD)/faulty_patch.tsv
-	if $(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree --patch $(FLOW_BUILD)/faulty_patch.tsv \
+	if $(SPARE_CHECK) $(FINAL_DEF) $(FLOW_BUILD)/$(TOP).v --tree \
+	    $(addprefix --patch ,$(filter-out $(ECO_SPARE_PATCH),$(ECO_SPARE_PATCHES))) --patch $(FLOW_BUILD)/faulty_patch.tsv \
 	    > $(REPORTS)/spare_check_patch_faulty.txt; then echo "spare-cell check passed a faulty patch"; exit 1; fi
 	grep '^FAIL' $(REPORTS)/spare_check_patch_faulty.txt | head -3
 	grep -q '^FAIL: .*in use but not in the patch' $(REPORTS)/spare_check_patch_faulty.txt \
@@ -853,31 +908,34 @@ release-layout:
 test-grade-1000:
 	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop spare-check-placed
 
-# the ECO in CI: the patch on a copy, the function checks of both grades' ECO configurations, and the ECO stage
-# on the base layout of each grade with the frozen check of sign-off. Coverage and mutants run on the 850 MHz
-# configuration alone, since both grades' copies share RTL and bench and differ only in the workload run's period.
-test-eco: eco-copy eco-copy-fails
-	$(MAKE) ECO=errctl function
-	$(MAKE) GRADE=1000 ECO=errctl CI_FUNCTION_CHECKS=lock,design,bench function
+# the ECOs in CI: the patches on their copies, the table-cut test on the unmended tables, the function checks of
+# both grades' table-reset ECO configurations, and both ECO stages on the base layout of each grade with the
+# frozen check of sign-off. Coverage and mutants run on the 850 MHz configuration alone, since both grades' copies
+# share RTL and bench and differ only in the workload run's period.
+test-eco: eco-copy eco-copy-fails table-cut-fails
+	$(MAKE) ECO=table_reset function
+	$(MAKE) GRADE=1000 ECO=table_reset CI_FUNCTION_CHECKS=lock,design,bench function
 	$(MAKE) eco-layout
 	$(MAKE) GRADE=1000 eco-layout
-	$(MAKE) ECO=errctl eco-frozen
-	$(MAKE) GRADE=1000 ECO=errctl eco-frozen
+	$(MAKE) ECO=table_reset eco-frozen
+	$(MAKE) GRADE=1000 ECO=table_reset eco-frozen
 
 # the compact derivative in CI: lock and design description of its configuration, its flow to global route with
 # the flow's gates, equivalence and early sign-off, the congestion report, and the spare cells of its placed layout;
-# its function checks are the ECO copy's, above
+# the bench of its table-reset ECO configuration is the grades', above
 .PHONY: test-compact
 test-compact: eco-copy
 	$(MAKE) VARIANT=compact CI_FUNCTION_CHECKS=lock,design function flow-ci spare-check-placed congestion
+	$(MAKE) VARIANT=compact ECO=table_reset CI_FUNCTION_CHECKS=lock,design function
 
-# the eight-lane derivative in CI: lock, design description and the bench's twelve runs at eight lanes, its
-# synthesis and flow to global route with the flow's gates, equivalence and early sign-off, the choice loop of its
-# eight lanes, and the spare cells of its placed layout
+# the eight-lane derivative in CI: its synthesis and flow to global route with the flow's gates, equivalence and
+# early sign-off, the choice loop of its eight lanes and the spare cells of its placed layout, and lock, design
+# description and the bench's thirteen runs at eight lanes in its table-reset ECO configuration
 .PHONY: test-x8
 test-x8: eco-copy
-	$(MAKE) VARIANT=x8 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci spare-check-placed check-loop \
+	$(MAKE) VARIANT=x8 CI_FUNCTION_CHECKS=lock,design function flow-ci spare-check-placed check-loop \
 	    hold-report-fails
+	$(MAKE) VARIANT=x8 ECO=table_reset CI_FUNCTION_CHECKS=lock,design,bench function
 
 .PHONY: eco-frozen
 eco-frozen: $(FINAL_DEF)
@@ -887,30 +945,32 @@ eco-frozen: $(FINAL_DEF)
 test: model-test function flow-ci own-checks own-checks-fail footprint-check footprint-check-fails \
     spare-check-placed spare-check-fails test-grade-1000 test-eco test-compact test-x8
 
-# The whole sign-off of the release, the ERRCTL ECO: the base layout with its GDS and views, the ECO's copy and
-# layout, then the ECO configuration's run and every own check on the ECO layout. make signoff-base signs off the
-# base configuration instead. SIGNOFF_RUN_ARGS=--record renews the configuration's rows of runs/signoff.csv.
-.PHONY: signoff-base signoff-run
+# The whole sign-off of the release, the table-reset ECO: the start layouts with their GDS and views (a grade's
+# base and ERRCTL ECO layouts, or a derivative's layout), the copies and the ECO layout, then the ECO
+# configuration's run and every own check on the ECO layout. make signoff-base signs off the layout that the ECOs
+# start from (the base of a grade, or a derivative's layout) and make signoff-errctl a grade's ERRCTL ECO.
+# SIGNOFF_RUN_ARGS=--record renews the configuration's rows of runs/signoff.csv.
+.PHONY: signoff-base signoff-errctl signoff-run
 SIGNOFF_RUN_ARGS ?=
-ifneq ($(VARIANT),)
-signoff: eco-copy
-	$(MAKE) signoff-run
-else
 signoff: eco-copy
 	$(MAKE) ECO= gds views
-	$(MAKE) ECO=errctl signoff-run
-endif
+	$(if $(VARIANT),,$(MAKE) ECO=errctl gds views)
+	$(MAKE) ECO=table_reset signoff-run
 
 signoff-base:
 	$(MAKE) ECO= signoff-run
 
-# the scan chains are those of the base layout, which the ECO leaves as they are
+signoff-errctl:
+	$(MAKE) ECO= gds views
+	$(MAKE) ECO=errctl signoff-run
+
+# the scan chains are those of the layout that the ECOs start from, which they leave as they are
 # RTL folders of the four-state run, searched in order: the eight-lane derivative's top file comes first
-CHECKS_RTL_FOLDERS = $(if $(filter x8,$(VARIANT)),$(ECO_COPY)/lanes8) $(dir $(DESIGN_JSON))rtl
+CHECKS_RTL_FOLDERS = $(if $(filter x8,$(VARIANT)),$(dir $(DESIGN_JSON))lanes8) $(dir $(DESIGN_JSON))rtl
 SIGNOFF_FINAL_CHECKS = CHECKS_FINAL_DEF=$(FINAL_DEF) CHECKS_SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    CHECKS_SCAN_REPORT=$(BASE_BUILD)/scan_chains.txt CHECKS_RTL="$(CHECKS_RTL_FOLDERS)"
+    CHECKS_SCAN_REPORT=$(LAYOUT_BUILD)/scan_chains.txt CHECKS_RTL="$(CHECKS_RTL_FOLDERS)"
 SIGNOFF_LAYOUT_CHECKS := floorplan-check clocks-check m7-check views-check handoff-sdc-check spare-check \
-    $(if $(VARIANT),,footprint-check) $(if $(filter x8,$(VARIANT)),footprint-check-x8 hold-report)
+    $(if $(VARIANT),,footprint-check) $(if $(filter x8,$(VARIANT)),footprint-check-x8 $(if $(ECO),,hold-report))
 signoff-run: $(SYNTH_NETLIST) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \

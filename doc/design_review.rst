@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 set of cases came later from a reading of the same two documents. Every case below was worked through the plan,
 and the plan and the specification were changed where the case held. Each row names the testbench run (``+test=``)
 or the flow run that covers it. The rows from R10 on come in the same way from a reading of the release 1.4 change
-(register map revision 2).
+(register map revision 2). R15 is a failing case found on the delivered designs after release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +153,18 @@ or the flow run that covers it. The rows from R10 on come in the same way from a
      - The integration notes take ``ERRCTL`` into both reset lists and the software sequence.
      - The integration notes, sections *Clocks and resets* and *Software sequence*; ``+test=resets`` of the
        ERRCTL testbench.
+   * - R15
+     - A table write accepted at ``lite_clk`` edge A with ``rst_n`` sampled low at A+4 and A+5 only, the shortest
+       legal core reset, is answered with SLVERR but writes the entry at A+6. The slave sees the reset one edge
+       late, through the registered ``core_reset``, so its request is still up at the first edge with ``rst_n``
+       high, where the acknowledge has been cleared.
+     - high
+     - The entries' clock gate and the acknowledge are held off while the registered reset is 1, as a metal-only
+       ECO on two spare cells of each delivered layout (``eco/table_reset.patch``). The base design (revision 1)
+       and the ERRCTL ECO layouts of release 1.5 keep the fault.
+     - ``+test=table_cut``: a table write cut by a ``rst_n`` pulse of 2, 3 and 4 cycles starting at each edge
+       from A+1 to A+10, with a table write in the first cycle after each pulse; ``make table-cut-fails`` shows
+       it failing on the unmended tables.
 
 Notes that needed no fix: the level bank's single port serves full rate only with the read-out given priority,
 which the specification states; at QP 4 a clipped BDPCM difference needs only half-scale residuals of opposite

@@ -9,7 +9,8 @@ same connections as the layout. It reports count and area by kind and by region,
 registers lie from the nearest cluster.
 
 With --patch, the spares that a functional ECO's patch (scripts/eco_patch.py) uses must be connected exactly as
-the patch says, and so must the pins it cuts; every other spare is held to the rules above.
+the patch says, and so must the pins it cuts; every other spare is held to the rules above. The patches of ECOs
+that follow one another are given in order, each with its own --patch.
 """
 import argparse
 import glob
@@ -219,6 +220,20 @@ def read_patch(path):
     return used, pins
 
 
+def read_patches(paths):
+    """The spares that a series of patches use, and the net that each pin must be on after the last of them."""
+    used = {}
+    pins = {}
+    for path in paths:
+        patch_used, patch_pins = read_patch(path)
+        for name in patch_used:
+            if name in used:
+                raise InputError(f"{path} uses {name}, which an earlier patch uses")
+        used.update(patch_used)
+        pins.update(patch_pins)
+    return used, pins
+
+
 def cell_area(cells, master):
     width, height = cells[master]["size"]
     return width * height
@@ -242,7 +257,7 @@ def run(options):
     cells = read_lefs(lefs)
     layout = read_def(options.layout)
     netlist = read_netlist(options.netlist, prefix)
-    patch_used, patch_pins = read_patch(options.patch) if options.patch else ({}, {})
+    patch_used, patch_pins = read_patches(options.patch)
     components = layout["components"]
     nets = layout["nets"]
     pins_of = layout["pins_of"]
@@ -622,7 +637,7 @@ def run(options):
                 if kind == "flip-flop":
                     kind = "flip-flop lite_clk" if "_lite_clk_" in name else "flip-flop clk"
                 in_use[kind] = in_use.get(kind, 0) + 1
-        print(f"{'in use by the patch':<20} {'cells':>6} {'left':>6}")
+        print(f"{'in use by the patches':<20} {'cells':>6} {'left':>6}")
         for kind in sorted(in_use):
             print(f"{kind:<20} {in_use[kind]:>6} {kinds.get(kind, [0])[0] - in_use[kind]:>6}")
         print(f"{'all spares':<20} {len(patch_used):>6} {spare_count - len(patch_used):>6}")
@@ -636,7 +651,11 @@ def run(options):
         return 1
     clocked = "on its clock's tree" if options.tree else "on its clock's net (no tree yet)"
     if options.patch:
-        print(f"check_spares: PASS: {len(patch_used)} spares connected as the patch {options.patch} says, every "
+        if len(options.patch) > 1:
+            patches = f"the patches {' '.join(options.patch)} say"
+        else:
+            patches = f"the patch {options.patch[0]} says"
+        print(f"check_spares: PASS: {len(patch_used)} spares connected as {patches}, every "
               f"other spare input tied and output unloaded, every spare flip-flop {clocked} and on a chain, "
               "every cluster present with its mix, none in a blockage")
     else:
@@ -651,7 +670,9 @@ def main():
     parser.add_argument("netlist", help="Verilog netlist of the same layout")
     parser.add_argument("--plan", default="flow/spare_plan.tcl")
     parser.add_argument("--lef-dir", default=KIT_LEF_DIR)
-    parser.add_argument("--patch", help="a functional ECO's patch (TSV): the spares it uses and their pins")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="a functional ECO's patch (TSV): the spares it uses and their pins; repeated for ECOs "
+                             "that follow one another, in order")
     parser.add_argument("--tree", action="store_true",
                         help="the clock tree is built: a spare flip-flop must hang on a tree buffer, not on the port")
     options = parser.parse_args()

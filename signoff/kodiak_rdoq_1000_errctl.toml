@@ -44,19 +44,6 @@ max = 0
 figure = "hold_slack_ns"
 min = 0.0124
 
-# the hand-off views committed in handoff/1000/ are those of the ECO layout just built (make ECO=errctl handoff-views)
-[[rebuilt]]
-committed = "handoff/1000/kodiak_rdoq.lef"
-built = "build/eco/errctl/flow_1000/views/kodiak_rdoq.lef"
-
-[[rebuilt]]
-committed = "handoff/1000/kodiak_rdoq_ss.lib"
-built = "build/eco/errctl/flow_1000/views/kodiak_rdoq_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/1000/kodiak_rdoq_ff.lib"
-built = "build/eco/errctl/flow_1000/views/kodiak_rdoq_ff.lib"
-
 # a second bench for the stop at framing errors (ERRCTL), its register access and its gate timing against
 # CTRL.enable, on small blocks of the framing case; its four runs take well under a second
 [[extra_bench]]

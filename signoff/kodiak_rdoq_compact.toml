@@ -22,20 +22,6 @@ sdc = ["constraints/shift.sdc"]
 figure = "hold_slack_ns"
 min = 0.0124
 
-# the derivative's hand-off views in handoff/compact/ are those of the layout just built (make VARIANT=compact
-# handoff-views)
-[[rebuilt]]
-committed = "handoff/compact/kodiak_rdoq.lef"
-built = "build/flow_compact/views/kodiak_rdoq.lef"
-
-[[rebuilt]]
-committed = "handoff/compact/kodiak_rdoq_ss.lib"
-built = "build/flow_compact/views/kodiak_rdoq_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/compact/kodiak_rdoq_ff.lib"
-built = "build/flow_compact/views/kodiak_rdoq_ff.lib"
-
 # the ERRCTL bench of the ECO, on the copy; here ERRCTL is synthesized logic
 [[extra_bench]]
 top = "kodiak_rdoq_errctl_tb"

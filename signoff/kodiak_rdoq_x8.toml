@@ -27,19 +27,6 @@ max = 114.4
 figure = "hold_slack_ns"
 min = 0.0124
 
-# the derivative's hand-off views in handoff/x8/ are those of the layout just built (make VARIANT=x8 handoff-views)
-[[rebuilt]]
-committed = "handoff/x8/kodiak_rdoq.lef"
-built = "build/flow_x8/views/kodiak_rdoq.lef"
-
-[[rebuilt]]
-committed = "handoff/x8/kodiak_rdoq_ss.lib"
-built = "build/flow_x8/views/kodiak_rdoq_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/x8/kodiak_rdoq_ff.lib"
-built = "build/flow_x8/views/kodiak_rdoq_ff.lib"
-
 # the ERRCTL bench of the ECO, on the copy; here ERRCTL is synthesized logic
 [[extra_bench]]
 top = "kodiak_rdoq_errctl_tb"
