@@ -392,17 +392,17 @@ TABLE_RESET_SOURCE_PATCH := eco/table_reset.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv) $(shell find tb -type f) design.json design_1000.json)
 PATCH_COMMAND := patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch
 
-# copy_sources FOLDER, PATCHES, EXTRA DESCRIPTION OPTIONS
+# copy_sources FOLDER, PATCHES
 define copy_sources
 rm -rf $(1)/rtl $(1)/tb $(1)/lanes8 $(1)/patch.log && mkdir -p $(1)
 cp -r rtl tb $(1)/
 for patch in $(2); do $(PATCH_COMMAND) -d $(1) < $$patch >> $(1)/patch.log 2>&1 \
     || { cat $(1)/patch.log; exit 1; }; done
 ! grep -E 'offset|fuzz' $(1)/patch.log
-python3 scripts/eco_design.py design_1000.json $(1) $(3) > $(1)/design_1000.json
-python3 scripts/eco_design.py design.json $(1) $(3) > $(1)/design_compact.json
-python3 scripts/eco_design.py design.json $(1) $(3) --lanes 8 --lanes-folder $(1)/lanes8 > $(1)/design_x8.json
-python3 scripts/eco_design.py design.json $(1) $(3) > $(1)/design.json
+python3 scripts/eco_design.py design_1000.json $(1) > $(1)/design_1000.json
+python3 scripts/eco_design.py design.json $(1) > $(1)/design_compact.json
+python3 scripts/eco_design.py design.json $(1) --lanes 8 --lanes-folder $(1)/lanes8 > $(1)/design_x8.json
+python3 scripts/eco_design.py design.json $(1) > $(1)/design.json
 endef
 
 .PHONY: eco-copy eco-copy-fails eco-layout table-cut-fails
@@ -410,10 +410,9 @@ eco-copy: $(ERRCTL_COPY)/design.json $(TABLE_RESET_COPY)/design.json
 $(ERRCTL_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) scripts/eco_design.py $(ECO_SOURCES))
 	$(call copy_sources,$(ERRCTL_COPY),$(ECO_SOURCE_PATCH))
 
-# the table-cut test of the copy's bench runs in every description of the copy
 $(TABLE_RESET_COPY)/design.json: $(call content,$(ECO_SOURCE_PATCH) $(TABLE_RESET_SOURCE_PATCH) scripts/eco_design.py \
     $(ECO_SOURCES))
-	$(call copy_sources,$(TABLE_RESET_COPY),$(ECO_SOURCE_PATCH) $(TABLE_RESET_SOURCE_PATCH),--test table_cut)
+	$(call copy_sources,$(TABLE_RESET_COPY),$(ECO_SOURCE_PATCH) $(TABLE_RESET_SOURCE_PATCH))
 
 # the copy must not be made from sources that the patch no longer fits
 ECO_COPY_FAULTY := build/eco/faulty
@@ -428,21 +427,22 @@ eco-copy-fails:
 	grep 'FAILED' $(ECO_COPY_FAULTY)/patch.log
 	echo "the patch does not apply to the changed sources"
 
-# the table-cut test must fail on the copy's bench with the ERRCTL copy's rdoq_tables.sv, which lacks the mend
+# the copy's table_reset run, with its cut writes, must fail with the ERRCTL copy's rdoq_tables.sv, which lacks
+# the mend
 TABLE_CUT_FAULTY := build/eco/table_cut_faulty
 table-cut-fails: eco-copy
 	rm -rf $(TABLE_CUT_FAULTY) && mkdir -p $(TABLE_CUT_FAULTY)
 	cp -r $(TABLE_RESET_COPY)/rtl $(TABLE_RESET_COPY)/tb $(TABLE_CUT_FAULTY)/
 	cp $(ERRCTL_COPY)/rtl/rdoq_tables.sv $(TABLE_CUT_FAULTY)/rtl/
 	! cmp -s $(TABLE_RESET_COPY)/rtl/rdoq_tables.sv $(TABLE_CUT_FAULTY)/rtl/rdoq_tables.sv
-	if $(MAKE) --no-print-directory sim-poppy-table_cut SIM_BUILD=$(TABLE_CUT_FAULTY)/sim \
+	if $(MAKE) --no-print-directory sim-poppy-table_reset SIM_BUILD=$(TABLE_CUT_FAULTY)/sim \
 	    SIM_RTL="$$(echo $(TABLE_CUT_FAULTY)/rtl/*.sv $(TABLE_CUT_FAULTY)/tb/models/*.sv)" \
 	    SIM_BENCH=$(TABLE_CUT_FAULTY)/tb/kodiak_rdoq_tb.sv > $(TABLE_CUT_FAULTY)/make.log 2>&1; then \
-	    cat $(TABLE_CUT_FAULTY)/make.log; echo "the table-cut test passed the unmended tables"; exit 1; fi
+	    cat $(TABLE_CUT_FAULTY)/make.log; echo "the table_reset run passed the unmended tables"; exit 1; fi
 	grep -E '^ERROR|FAIL' $(TABLE_CUT_FAULTY)/make.log | head -5
 	grep -q '^ERROR.*rst_n low at edges 4 to 5 after its acceptance (2 cycles)' \
-	    $(TABLE_CUT_FAULTY)/sim/poppy/table_cut.log || { echo "not caught: a two-cycle reset from edge 4"; exit 1; }
-	echo "the table-cut test fails on the unmended tables"
+	    $(TABLE_CUT_FAULTY)/sim/poppy/table_reset.log || { echo "not caught: a two-cycle reset from edge 4"; exit 1; }
+	echo "the table_reset run fails on the unmended tables"
 
 # the start layouts, then each ECO's copy and layout, and the delivered ECO's hand-off set
 .PHONY: eco-handoff layout-digests layout-digests-fails
@@ -908,7 +908,7 @@ release-layout:
 test-grade-1000:
 	$(MAKE) GRADE=1000 CI_FUNCTION_CHECKS=lock,design,bench function flow-ci check-loop spare-check-placed
 
-# the ECOs in CI: the patches on their copies, the table-cut test on the unmended tables, the function checks of
+# the ECOs in CI: the patches on their copies, the cut table writes on the unmended tables, the function checks of
 # both grades' table-reset ECO configurations, and both ECO stages on the base layout of each grade with the
 # frozen check of sign-off. Coverage and mutants run on the 850 MHz configuration alone, since both grades' copies
 # share RTL and bench and differ only in the workload run's period.
@@ -930,7 +930,7 @@ test-compact: eco-copy
 
 # the eight-lane derivative in CI: its synthesis and flow to global route with the flow's gates, equivalence and
 # early sign-off, the choice loop of its eight lanes and the spare cells of its placed layout, and lock, design
-# description and the bench's thirteen runs at eight lanes in its table-reset ECO configuration
+# description and the bench's twelve runs at eight lanes in its table-reset ECO configuration
 .PHONY: test-x8
 test-x8: eco-copy
 	$(MAKE) VARIANT=x8 CI_FUNCTION_CHECKS=lock,design function flow-ci spare-check-placed check-loop \

@@ -162,9 +162,9 @@ or the flow run that covers it. The rows from R10 on come in the same way from a
      - The entries' clock gate and the acknowledge are held off while the registered reset is 1, as a metal-only
        ECO on two spare cells of each delivered layout (``eco/table_reset.patch``). The base design (revision 1)
        and the ERRCTL ECO layouts of release 1.5 keep the fault.
-     - ``+test=table_cut``: a table write cut by a ``rst_n`` pulse of 2, 3 and 4 cycles starting at each edge
-       from A+1 to A+10, with a table write in the first cycle after each pulse; ``make table-cut-fails`` shows
-       it failing on the unmended tables.
+     - ``+test=table_reset`` of the ECO's bench: a table write cut by a ``rst_n`` pulse of 2, 3 and 4 cycles
+       starting at each edge from A+1 to A+10, with a table write in the first cycle after each pulse; ``make
+       table-cut-fails`` shows the run failing on the unmended tables.
 
 Notes that needed no fix: the level bank's single port serves full rate only with the read-out given priority,
 which the specification states; at QP 4 a clipped BDPCM difference needs only half-scale residuals of opposite

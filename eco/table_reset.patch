@@ -35,7 +35,16 @@
    );
 --- a/tb/kodiak_rdoq_tb.sv
 +++ b/tb/kodiak_rdoq_tb.sv
-@@ -1803,6 +1803,132 @@
+@@ -1796,6 +1796,8 @@
+     expect_write(table_address(entry), {16'h0, old_value}, OKAY);
+     expect_read(table_address(entry), {16'h0, old_value}, OKAY);
+ 
++    table_cut_cases();
++
+     set_traffic(5, 90, 90, 90, 0);
+     set_enable(1'b1);
+     at_negedge();
+@@ -1803,6 +1805,129 @@
      finish_run(1'b0);
    endtask
  
@@ -58,7 +67,7 @@
 +    return "neither";
 +  endfunction
 +
-+  task automatic test_table_cut();
++  task automatic table_cut_cases();
 +    logic [31:0] data;
 +    logic [1:0] response;
 +    logic [1:0] read_response;
@@ -75,8 +84,6 @@
 +    string cut;
 +    logic expect_new;
 +    logic expect_error;
-+    read_case("reset_after");
-+    load_tables();
 +    entry = 9;
 +    next_entry = 10;
 +    old_value = case_tables[entry];
@@ -162,17 +169,8 @@
 +    // no other entry touched
 +    for (int i = 0; i < 26; i++)
 +      expect_read(table_address(i), {16'h0, case_tables[i]}, OKAY);
-+    finish_run(1'b0);
 +  endtask
 +
    // test selection
  
    initial begin
-@@ -1829,6 +1955,7 @@
-       "clip": test_extremes();
-       "enable": test_enable();
-       "table_reset": test_table_reset();
-+      "table_cut": test_table_cut();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     fail("test returned without a verdict");

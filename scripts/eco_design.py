@@ -4,8 +4,7 @@
 The RTL and bench files of the project's description are taken from the copy, where the copy has them; every other
 path (cases, specification, model, constraints) stays the project's. With --lanes, the description names a copy of
 the top file whose LANES default is that count, written into the folder given by --lanes-folder; it differs from the
-copy's top in that one line. Each --test adds a run of the bench with that test, one that the copy's bench has and
-the project's has not.
+copy's top in that one line.
 """
 import argparse
 import json
@@ -36,7 +35,6 @@ def main():
     parser.add_argument("copy", help="folder of the copy, from the project's root")
     parser.add_argument("--lanes", type=int, help="LANES default of the described top")
     parser.add_argument("--lanes-folder", help="folder for the top file with that default")
-    parser.add_argument("--test", action="append", default=[], help="bench test that the copy's bench adds")
     args = parser.parse_args()
     if (args.lanes is None) != (args.lanes_folder is None):
         sys.exit("--lanes and --lanes-folder go together")
@@ -52,11 +50,6 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    for test in args.test:
-        run = f"+test={test}"
-        if run in design["bench"]["plusargs"]:
-            sys.exit(f"{args.design} already runs {run}")
-        design["bench"]["plusargs"].append(run)
     if args.lanes is not None:
         top_file = [path for path in design["files"] if os.path.basename(path) == design["top"] + ".sv"]
         if len(top_file) != 1:
