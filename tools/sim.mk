@@ -66,3 +66,9 @@ sim-poppy-%: $(SIM_BUILD)/files.f
 	 $(POPPY) sim -f $(SIM_BUILD)/files.f $(POPPY_FLAGS) $(call sim_args,$*) > $(SIM_BUILD)/poppy/$*.log 2>&1; \
 	 awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }" > $(SIM_BUILD)/poppy/$*.log.seconds
 	$(call sim_judge,$(SIM_BUILD)/poppy/$*.log,poppy $*)
+
+# a single run in the faster simulator, for checks outside this folder: sim-quick-TEST, whose log is
+# $(call sim_quick_log,SIM_BUILD,TEST)
+sim-quick-%: sim-poppy-%
+	@true
+sim_quick_log = $(1)/poppy/$(2).log
