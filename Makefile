@@ -435,13 +435,13 @@ table-cut-fails: eco-copy
 	cp -r $(TABLE_RESET_COPY)/rtl $(TABLE_RESET_COPY)/tb $(TABLE_CUT_FAULTY)/
 	cp $(ERRCTL_COPY)/rtl/rdoq_tables.sv $(TABLE_CUT_FAULTY)/rtl/
 	! cmp -s $(TABLE_RESET_COPY)/rtl/rdoq_tables.sv $(TABLE_CUT_FAULTY)/rtl/rdoq_tables.sv
-	if $(MAKE) --no-print-directory sim-poppy-table_reset SIM_BUILD=$(TABLE_CUT_FAULTY)/sim \
+	if $(MAKE) --no-print-directory sim-quick-table_reset SIM_BUILD=$(TABLE_CUT_FAULTY)/sim \
 	    SIM_RTL="$$(echo $(TABLE_CUT_FAULTY)/rtl/*.sv $(TABLE_CUT_FAULTY)/tb/models/*.sv)" \
 	    SIM_BENCH=$(TABLE_CUT_FAULTY)/tb/kodiak_rdoq_tb.sv > $(TABLE_CUT_FAULTY)/make.log 2>&1; then \
 	    cat $(TABLE_CUT_FAULTY)/make.log; echo "the table_reset run passed the unmended tables"; exit 1; fi
 	grep -E '^ERROR|FAIL' $(TABLE_CUT_FAULTY)/make.log | head -5
 	grep -q '^ERROR.*rst_n low at edges 4 to 5 after its acceptance (2 cycles)' \
-	    $(TABLE_CUT_FAULTY)/sim/poppy/table_reset.log || { echo "not caught: a two-cycle reset from edge 4"; exit 1; }
+	    $(call sim_quick_log,$(TABLE_CUT_FAULTY)/sim,table_reset) || { echo "not caught: a two-cycle reset from edge 4"; exit 1; }
 	echo "the table_reset run fails on the unmended tables"
 
 # the start layouts, then each ECO's copy and layout, and the delivered ECO's hand-off set
