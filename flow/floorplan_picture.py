@@ -274,7 +274,9 @@ for (side, group), places in sides.items():
 # from each patch net's driver to each of its loads
 patch_path = os.environ.get("PICTURE_PATCH")
 if patch_path:
-    used = [line.split("\t")[1] for line in open(patch_path) if line.startswith("use\t")]
+    rows = [line.rstrip("\n").split("\t") for line in open(patch_path) if not line.startswith("#")]
+    used = [row[1] for row in rows if row[0] == "use"]
+    patch_nets = {row[3] for row in rows if row[0] in ("connect", "cut") and row[3].startswith("eco_")}
     centres = {}
     for name, (master, x, y, _) in components.items():
         size = sizes.get(master)
@@ -285,7 +287,7 @@ if patch_path:
         draw("patch", pya.DBox(x, y, x + sizes[master][0], y + sizes[master][1]).enlarged(0.8, 0.8))
     drawn = 0
     for name, connections, _ in nets:
-        if not name.startswith("eco_"):
+        if name not in patch_nets:
             continue
         ends = [centres[inst] for inst, pin in connections if inst in centres]
         for end in ends[1:]:
