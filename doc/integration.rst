@@ -6,19 +6,21 @@ one copy. It comes in two speed grades, 850 MHz and 1 GHz, built from the same R
 same pins. Release 1.6 adds the compact derivative, the 850 MHz block with register map revision 2 in an outline
 20% smaller, with a footprint of its own (section *Compact derivative*), and release 1.7 the eight-lane derivative,
 which takes a 32x32 block every 128 cycles in an outline 58% larger (section *Eight-lane derivative*). The grades
-are as in release 1.5, the ``ERRCTL`` ECO: the layouts of release 1.3 (the base design, register map revision 1)
-with the ``ERRCTL`` register (revision 2) added on spare cells and metal alone in both grades (section *ERRCTL
-change*). Its layouts are those of release 1.4. Each grade is handed over as GDS, a LEF abstract, Liberty views at
-the slow (SS) and fast (FF) corners, the gate netlist, the extracted parasitics and an SDC for each mode (``func``
-and ``shift``) and corner. ``make eco-handoff`` builds the base layout and the ECO layout and writes the whole set
-of the 850 MHz grade into ``build/handoff_errctl/``, and ``make GRADE=1000 eco-handoff`` that of the 1 GHz grade
-into ``build/handoff_1000_errctl/``. The LEF and the two Liberty views of each grade are also kept in the
-repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz), written from the ECO layouts. ``make
-ECO=errctl handoff-views``, with ``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table below from a
-build, and the ECO's sign-off fails when they differ from the views of the layout it judges. The two grades' LEF
+are the layouts of release 1.3 (the base design, register map revision 1) with two metal-only ECOs on spare cells:
+the ``ERRCTL`` register (revision 2, section *ERRCTL change*, the layouts of releases 1.4 and 1.5) and, from
+release 1.9, the table-reset change (section *Table-reset change*), which every delivered design carries. Each
+grade is handed over as GDS, a LEF abstract, Liberty views at the slow (SS) and fast (FF) corners, the gate
+netlist, the extracted parasitics and an SDC for each mode (``func`` and ``shift``) and corner. ``make
+eco-handoff`` builds the base layout and both ECO layouts and writes the whole set of the 850 MHz grade into
+``build/handoff_table_reset/``, and ``make GRADE=1000 eco-handoff`` that of the 1 GHz grade into
+``build/handoff_1000_table_reset/``. The LEF and the two Liberty views of each grade are also kept in the
+repository, in ``handoff/`` (850 MHz) and ``handoff/1000/`` (1 GHz), written from the table-reset ECO layouts.
+``make ECO=table_reset handoff-views``, with ``GRADE=1000`` for the 1 GHz grade, refreshes them and the pin table
+below from a build, and the ECO's sign-off fails when they differ from the views of the layout it judges. The two grades' LEF
 abstracts are identical, and ``make footprint-check`` compares them, so the placement, pins, layers and supply
 given below hold for both grades. The abstract is the same as in releases 1.1 to 1.4, and ``make ECO=errctl
-footprint-check-base`` compares each grade's ECO LEF with its base layout's.
+footprint-check-base`` compares each grade's ERRCTL ECO LEF with its base layout's (``ECO=table_reset``, the
+table-reset ECO's with the ERRCTL ECO's).
 
 Unless a figure names another run, the figures of this document come from the views check and the view writer run on
 the two layouts of release 1.4, which release 1.5 keeps, the layouts that the views in ``handoff/`` and
@@ -689,8 +691,8 @@ Spare cells
 
 Each grade's layout holds 1,214 spare cells for a metal-only ECO: 55 clusters of 22 cells, and 4 more flip-flops
 on ``lite_clk``, 148.2 um2 in all (specification, section *Spare cells*, gives the plan and its reasons). In the
-ECO layouts, 31 of them in each grade carry the ``ERRCTL`` change (section *ERRCTL change*), and the other 1,183
-carry no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
+delivered layouts, 33 of them in each grade carry the ``ERRCTL`` and table-reset changes (sections *ERRCTL
+change* and *Table-reset change*), and the other 1,181 carry no function. The clusters stand on a grid of 9 columns at x = 19.1 + 21.6 k um and 7 rows at y = 10.53 +
 18.9 j um, one cluster at each grid point outside the SRAM macros (the level banks cover 8 of the 63 points), in
 the same places in both grades. A cluster is named by its grid row and column, ``spare_r<j>c<k>``, and its cells
 ``spare_r<j>c<k>_<cell>_<n>``, for instance ``spare_r3c4_nand2x1_0``; ``build/flow/spare_clusters.txt`` (written by
@@ -727,7 +729,7 @@ An ECO uses them so:
 * Timing repair on the change uses the clusters' buffers (BUFx2 and BUFx4) and inverters by hand, since the
   flow's own repair would add new cells.
 * Clear dont_touch on the cells taken, and route only the nets that changed. The base layers stay as they are.
-* Write the hand-off set again after the change (``make eco-handoff``). The hand-off SDCs count the port budgets from
+* Write the hand-off set again after the change (``make eco-handoff`` writes the table-reset ECO's). The hand-off SDCs count the port budgets from
   a reference register on the routed tree, which may be a spare flip-flop.
 
 The hand-off set of releases 1.4 and 1.5 was written again from the ECO layouts. In it the ``shift`` reference of the 1 GHz
@@ -735,10 +737,10 @@ grade at SS is still a spare flip-flop (``spare_r3c5_sdfhx1_clk_1``).
 
 ``make spare-check`` reads the final layout and its netlist and checks the plan: every cluster present with its
 mix, every spare flip-flop clocked from its tree and on a chain, and none in a placement blockage. It reads the
-patch of an ECO layout as well (``eco/errctl_850.tsv``, or ``eco/errctl_1000.tsv`` with ``GRADE=1000``).
-Every spare that the patch uses must be connected as the patch says, every other spare input must be tied, and no
-other spare output may be loaded (a flip-flop's output only on its chain). It reports count and area by kind and by
-region, and the spares in use by the patch and those left.
+patches of an ECO layout as well, in order (with ``ECO=table_reset``, ``eco/errctl_850.tsv`` and
+``eco/table_reset_850.tsv``). Every spare that a patch uses must be connected as the patch says, every other
+spare input must be tied, and no other spare output may be loaded (a flip-flop's output only on its chain). It reports count and area by kind and by
+region, and the spares in use by the patches and those left.
 
 ERRCTL change
 -------------
@@ -988,6 +990,50 @@ shape counts of the changed layers are the following (``build/eco/errctl/flow/re
      - 30
      - 3
 
+Table-reset change
+------------------
+
+Every delivered design holds a table write and its acknowledge off at a ``clk`` edge where ``rst_n`` was sampled
+low at the edge before. The slave learns of a core reset one edge late, through the registered ``core_reset``, so
+a request that it still holds at the first edge after ``rst_n`` rises is answered with SLVERR and writes nothing,
+as section *Reset behaviour* of the interface description gives. No register, port or timing arc changes. A part
+without the change (the base design, and the ERRCTL ECO of releases 1.4 and 1.5) writes the entry when ``rst_n``
+is sampled low at exactly the fourth and fifth ``clk`` edges after the ``lite_clk`` edge that accepted the write,
+and still answers SLVERR, so a driver for such a part writes the entry again after a core reset that ends a table
+write with SLVERR.
+
+The RTL and bench change is ``eco/table_reset.patch``, which ``make eco-copy`` applies after ``eco/errctl.patch``
+to a second copy in ``build/eco/table_reset/``. In ``rdoq_tables.sv`` the entries' clock-gate enable and the
+acknowledge register's next state are gated with the complement of ``core_reset_q``. On each layout this takes
+two spare AND gates, each fed by the old net and by ``core_reset_q``'s QN, with the clock gate's ENA pin and the
+acknowledge register's D pin moved to the gates' outputs. ``scripts/eco_patch_table_reset.py`` writes the patch
+from the start layout, ``eco/table_reset_<design>.tsv``, and ``make ECO=table_reset`` (with ``GRADE=1000`` or
+``VARIANT``) builds the ECO layout into ``build/eco/table_reset/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Start layout
+     - Entry clock enable
+     - Acknowledge
+   * - 850 MHz
+     - ERRCTL ECO
+     - ``spare_r4c4_and2x2_0``
+     - ``spare_r5c4_and2x2_0``
+   * - 1 GHz
+     - ERRCTL ECO
+     - ``spare_r4c4_and2x2_0``
+     - ``spare_r4c4_ao22x1_0`` (B1 and B2 tied low)
+   * - Compact derivative
+     - release 1.6
+     - ``spare_r4c4_and2x2_0``
+     - ``spare_r4c3_and2x2_0``
+   * - Eight-lane derivative
+     - release 1.8
+     - ``spare_r5c4_and2x2_0``
+     - ``spare_r5c4_ao22x1_0`` (B1 and B2 tied low)
+
 Compact derivative
 ------------------
 
@@ -995,13 +1041,14 @@ Compact derivative
 um (21,947 um2, 79.6% of the grades'), for a tighter slot in the encoder core (specification, section *Compact
 derivative*). Its function, ports, registers, clocks, port budgets, modes and test are those of the 850 MHz grade's
 ``ERRCTL`` ECO, and every section above holds for it, except where this section says otherwise. Here ``ERRCTL`` is
-synthesized logic, so the derivative has all 51 of its spare clusters free and no ECO patch.
+synthesized logic, so of its spare cells only the two of the table-reset change are in use.
 
-``make VARIANT=compact handoff`` builds its layout and writes the hand-off set (GDS, LEF, SS and FF Liberty, netlist,
-SPEF, an SDC for each mode and corner) into ``build/handoff_compact/``. Its LEF and Liberty views are kept in
-``handoff/compact/``, and ``make VARIANT=compact handoff-views`` refreshes them and the pin table below from a build.
-Its sign-off configuration (``signoff/kodiak_rdoq_compact.toml``) fails when they differ from the views of the layout
-it judges.
+``make VARIANT=compact eco-handoff`` builds its layout and the table-reset ECO layout and writes the hand-off set
+(GDS, LEF, SS and FF Liberty, netlist, SPEF, an SDC for each mode and corner) into
+``build/handoff_compact_table_reset/`` (``make VARIANT=compact handoff`` writes that of the layout without the ECO into
+``build/handoff_compact/``). Its LEF and Liberty views are kept in ``handoff/compact/``, and ``make VARIANT=compact
+ECO=table_reset handoff-views`` refreshes them and the pin table below from a build. The ECO's sign-off
+configuration (``signoff/kodiak_rdoq_compact_table_reset.toml``) fails when they differ from the views of the layout it judges.
 
 Placement. The rules of section *Placement* hold: orientation R0, the origin's x on a multiple of 0.064 um, and a
 2.5 um halo on every edge. The abstract differs from the grades' in outline, pin positions and supply straps, so the
@@ -1078,13 +1125,14 @@ residual and level streams can run at their full rate of one beat a cycle, and t
 last residual to its cost is at most 152 cycles (150 on the sustained workload). Its ports, registers, clocks, port
 budgets, modes and test are those of the 850 MHz grade's ``ERRCTL`` ECO, and every section above holds for it,
 except where this section says otherwise. The ``ID`` register reads ``0x4B52_0108``. ``ERRCTL`` is synthesized
-logic, so all 87 spare clusters are free.
+logic, so of its spare cells only the two of the table-reset change are in use.
 
-``make VARIANT=x8 handoff`` builds its layout and writes the hand-off set (GDS, LEF, SS and FF Liberty, netlist,
-SPEF, an SDC for each mode and corner) into ``build/handoff_x8/``. Its LEF and Liberty views are kept in
-``handoff/x8/``, and ``make VARIANT=x8 handoff-views`` refreshes them and the pin table below from a build. Its
-sign-off configuration (``signoff/kodiak_rdoq_x8.toml``) fails when they differ from the views of the layout it
-judges.
+``make VARIANT=x8 eco-handoff`` builds its layout and the table-reset ECO layout and writes the hand-off set
+(GDS, LEF, SS and FF Liberty, netlist, SPEF, an SDC for each mode and corner) into
+``build/handoff_x8_table_reset/`` (``make VARIANT=x8 handoff`` writes that of the layout without the ECO into
+``build/handoff_x8/``). Its LEF and Liberty views are kept in ``handoff/x8/``, and ``make VARIANT=x8
+ECO=table_reset handoff-views`` refreshes them and the pin table below from a build. The ECO's sign-off
+configuration (``signoff/kodiak_rdoq_x8_table_reset.toml``) fails when they differ from the views of the layout it judges.
 
 Placement. The rules of section *Placement* hold: orientation R0, the origin's x on a multiple of 0.064 um, and a
 2.5 um halo on every edge. The die is 255.15 x 170.10 um (43,401 um2), 1.58 times the grades', with its own outline,

@@ -8,8 +8,8 @@ track capacity, and DRC counts the judged markers of the sign-off command's DRC 
 standard-cell area in um2 (the macros' 4,985 um2 excluded). ``signoff.csv`` holds the last whole run's figures of
 each configuration: the base design of each grade (``kodiak_rdoq`` at 850 MHz, ``kodiak_rdoq_1000`` at 1 GHz,
 release 1.3's runs), its ERRCTL ECO (``kodiak_rdoq_errctl``, ``kodiak_rdoq_1000_errctl``), the compact
-derivative (``kodiak_rdoq_compact``, release 1.6) and the eight-lane derivative (``kodiak_rdoq_x8``, release 1.8's
-layout).
+derivative (``kodiak_rdoq_compact``, release 1.6), the eight-lane derivative (``kodiak_rdoq_x8``, release 1.8's
+layout) and the table-reset ECO of each of the four delivered designs (``*_table_reset``, release 1.9).
 
 .. list-table::
    :header-rows: 1
@@ -454,4 +454,54 @@ layout).
      - 0
      - 0
      - 138,274 (136,356 without the spares)
+     - 19,831
+   * - `Release 1.9: the table-reset ECO <16_release_1_9.rst>`_, four designs side by side
+     - a0de02b, clean checkouts
+     - whole sign-off stopped: ``design`` failed on 13 bench runs (at most 12); the 850 MHz sign-off process killed for memory
+     - not taken
+     - 0
+     - not taken
+     - 0
+     - 0
+     - not taken
+     - not taken
+   * - `Release 1.9: the table-reset ECO <16_release_1_9.rst>`_, 850 MHz, whole sign-off with ``--record``
+     - c031a1e, clean checkout
+     - table-reset ECO, whole sign-off
+     - +31.8
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 76,160
+     - 10,603
+   * - `Release 1.9: the table-reset ECO <16_release_1_9.rst>`_, 1 GHz, whole sign-off with ``--record``
+     - c031a1e, clean checkout
+     - table-reset ECO, whole sign-off
+     - +33.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 79,843
+     - 10,962
+   * - `Release 1.9: the table-reset ECO <16_release_1_9.rst>`_, compact, whole sign-off with ``--record``
+     - c031a1e, clean checkout
+     - table-reset ECO, whole sign-off
+     - +31.1
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 75,395
+     - 10,532
+   * - `Release 1.9: the table-reset ECO <16_release_1_9.rst>`_, eight lanes, whole sign-off with ``--record``
+     - c031a1e, clean checkout
+     - table-reset ECO, whole sign-off
+     - +30.2
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 138,274
      - 19,831

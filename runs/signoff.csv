@@ -101,3 +101,71 @@ kodiak_rdoq_x8,setup_slack_ns,0.030176
 kodiak_rdoq_x8,synth_cells,124962
 kodiak_rdoq_x8,timed_endpoints,76870
 kodiak_rdoq_x8,wire_length_um,1.03575e+06
+kodiak_rdoq_table_reset,bench_block_cycles,256
+kodiak_rdoq_table_reset,bench_lanes,4
+kodiak_rdoq_table_reset,bench_latency_cycles,274
+kodiak_rdoq_table_reset,block_cycles_over_target,0
+kodiak_rdoq_table_reset,cell_area_um2,10602.9
+kodiak_rdoq_table_reset,core_area_um2,26829.4
+kodiak_rdoq_table_reset,die_area_um2,27556.6
+kodiak_rdoq_table_reset,excepted_endpoints,0
+kodiak_rdoq_table_reset,exceptions,2
+kodiak_rdoq_table_reset,hold_slack_ns,0.016902
+kodiak_rdoq_table_reset,latency_cycles_over_target,-6
+kodiak_rdoq_table_reset,period_ns,1.176
+kodiak_rdoq_table_reset,power_mw,57.2054
+kodiak_rdoq_table_reset,setup_slack_ns,0.031781
+kodiak_rdoq_table_reset,synth_cells,64179
+kodiak_rdoq_table_reset,timed_endpoints,42252
+kodiak_rdoq_table_reset,wire_length_um,520645
+kodiak_rdoq_1000_table_reset,bench_block_cycles,256
+kodiak_rdoq_1000_table_reset,bench_lanes,4
+kodiak_rdoq_1000_table_reset,bench_latency_cycles,274
+kodiak_rdoq_1000_table_reset,block_cycles_over_target,0
+kodiak_rdoq_1000_table_reset,cell_area_um2,10961.6
+kodiak_rdoq_1000_table_reset,core_area_um2,26829.4
+kodiak_rdoq_1000_table_reset,die_area_um2,27556.6
+kodiak_rdoq_1000_table_reset,excepted_endpoints,0
+kodiak_rdoq_1000_table_reset,exceptions,2
+kodiak_rdoq_1000_table_reset,hold_slack_ns,0.017218
+kodiak_rdoq_1000_table_reset,latency_cycles_over_target,-6
+kodiak_rdoq_1000_table_reset,period_ns,1
+kodiak_rdoq_1000_table_reset,power_mw,62.6861
+kodiak_rdoq_1000_table_reset,setup_slack_ns,0.033331
+kodiak_rdoq_1000_table_reset,synth_cells,67755
+kodiak_rdoq_1000_table_reset,timed_endpoints,42252
+kodiak_rdoq_1000_table_reset,wire_length_um,533668
+kodiak_rdoq_compact_table_reset,bench_block_cycles,256
+kodiak_rdoq_compact_table_reset,bench_lanes,4
+kodiak_rdoq_compact_table_reset,bench_latency_cycles,274
+kodiak_rdoq_compact_table_reset,block_cycles_over_target,0
+kodiak_rdoq_compact_table_reset,cell_area_um2,10531.7
+kodiak_rdoq_compact_table_reset,core_area_um2,19951.3
+kodiak_rdoq_compact_table_reset,die_area_um2,21947
+kodiak_rdoq_compact_table_reset,excepted_endpoints,0
+kodiak_rdoq_compact_table_reset,exceptions,2
+kodiak_rdoq_compact_table_reset,hold_slack_ns,0.015987
+kodiak_rdoq_compact_table_reset,latency_cycles_over_target,-6
+kodiak_rdoq_compact_table_reset,period_ns,1.176
+kodiak_rdoq_compact_table_reset,power_mw,56.9088
+kodiak_rdoq_compact_table_reset,setup_slack_ns,0.031078
+kodiak_rdoq_compact_table_reset,synth_cells,64179
+kodiak_rdoq_compact_table_reset,timed_endpoints,42238
+kodiak_rdoq_compact_table_reset,wire_length_um,466678
+kodiak_rdoq_x8_table_reset,bench_block_cycles,128
+kodiak_rdoq_x8_table_reset,bench_lanes,8
+kodiak_rdoq_x8_table_reset,bench_latency_cycles,150
+kodiak_rdoq_x8_table_reset,block_cycles_over_target,0
+kodiak_rdoq_x8_table_reset,cell_area_um2,19831.1
+kodiak_rdoq_x8_table_reset,core_area_um2,42487.1
+kodiak_rdoq_x8_table_reset,die_area_um2,43401
+kodiak_rdoq_x8_table_reset,excepted_endpoints,0
+kodiak_rdoq_x8_table_reset,exceptions,2
+kodiak_rdoq_x8_table_reset,hold_slack_ns,0.01617
+kodiak_rdoq_x8_table_reset,latency_cycles_over_target,-2
+kodiak_rdoq_x8_table_reset,period_ns,1.176
+kodiak_rdoq_x8_table_reset,power_mw,81.5943
+kodiak_rdoq_x8_table_reset,setup_slack_ns,0.030176
+kodiak_rdoq_x8_table_reset,synth_cells,125143
+kodiak_rdoq_x8_table_reset,timed_endpoints,76870
+kodiak_rdoq_x8_table_reset,wire_length_um,1.03584e+06
