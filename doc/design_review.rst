@@ -91,8 +91,9 @@ or the flow run that covers it. The rows from R10 on come in the same way from a
      - A table write in flight when one domain is reset is either lost with OKAY or hangs the bus, depending on
        how the handshake is built.
      - high
-     - A four-phase level handshake. A table write pending when ``rst_n`` falls ends with SLVERR, and after
-       either reset no new request is issued until the acknowledge is seen low.
+     - A four-phase level handshake. A table write cut by ``rst_n`` ends with SLVERR, or with OKAY only when its
+       entry holds the new value (interface description, section *Reset behaviour*), and after either reset no
+       new request is issued until the acknowledge is seen low.
      - ``table_reset``.
    * - C3
      - Two sentences of the plan gave opposite rules for an 8x8 block with ``tlast`` on beat 5.

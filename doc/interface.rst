@@ -150,8 +150,7 @@ Registers
 The AXI4-Lite slave decodes a 4 KB window on ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
 
 This is revision 2 of the register map, which adds ``ERRCTL``. The base design in ``rtl/`` implements revision 1,
-and the release, the ``ERRCTL`` ECO built from a copy of the sources with ``eco/errctl.patch`` applied, implements
-revision 2. ``ID`` is the same in both revisions, so software that needs to know whether ``ERRCTL`` exists reads
+and every delivered design implements revision 2. ``ID`` is the same in both revisions, so software that needs to know whether ``ERRCTL`` exists reads
 it. Revision 1 answers that read with SLVERR, revision 2 with OKAY. Offsets 0x00C and 0x010 are not mapped.
 
 .. list-table::
@@ -211,9 +210,9 @@ goes first, and a read that waited while the slave was busy goes behind a write 
 Table entries are written only while ``STATUS.idle`` is 1, ``CTRL.enable`` is 0 and the core domain is out of
 reset. A table write at any other time is answered with SLVERR and changes nothing. An accepted table write
 crosses to the ``clk`` domain as a four-phase level handshake (request up, acknowledge up, request down,
-acknowledge down); the entry is written when the acknowledge rises, and the response is OKAY. A table write that
-is pending when ``rst_n`` falls ends with SLVERR, and the reset behaviour below gives the entry's value. After
-either reset the slave issues no new request until it sees the acknowledge low.
+acknowledge down); the entry is written when the acknowledge rises, and the response is OKAY. The reset behaviour
+below gives the response and the entry's value of a table write cut by a core reset. After either reset the slave
+issues no new request until it sees the acknowledge low.
 
 While the core domain is in reset, a read or write of ``STATUS`` or of a table entry is answered with SLVERR (read
 data 0). An access counts as in reset when ``rst_n`` is sampled low at the ``clk`` edge after the ``lite_clk`` edge
@@ -236,9 +235,10 @@ Reset behaviour
        stopped at a framing error stays stopped, because ``STATUS.framing_error`` and ``ERRCTL`` belong to the
        ``lite_clk`` domain and keep their values.
      - ``STATUS`` and table accesses get SLVERR. A table write that is accepted and not yet answered ends with
-       SLVERR. Its entry keeps the old value if ``rst_n`` is sampled low at one of the first five ``clk`` edges
-       after the ``lite_clk`` edge that accepted the write, and holds the new value otherwise. ``ID``, ``CTRL``,
-       ``ERRCTL``, ``STATUS.framing_error`` and the other table entries are unchanged.
+       SLVERR, except that one whose ``axil_bvalid`` rises at the edge at which ``rst_n`` is first sampled low is
+       answered with OKAY. Its entry keeps the old value if ``rst_n`` is sampled low at one of the first five
+       ``clk`` edges after the ``lite_clk`` edge that accepted the write, and holds the new value otherwise.
+       ``ID``, ``CTRL``, ``ERRCTL``, ``STATUS.framing_error`` and the other table entries are unchanged.
    * - first cycle after ``rst_n`` rises
      - ``res_tready`` may be high (when ``CTRL.enable`` is 1 and the stream is not stopped), and the first beat
        accepted starts a new block. A stopped stream takes its first beat only after ``STATUS.framing_error`` or
@@ -246,8 +246,10 @@ Reset behaviour
      - ``STATUS`` reads ``idle`` = 1. Table writes are accepted again once the slave has seen the acknowledge
        low, which it has by the first ``lite_clk`` edge after the reset.
    * - ``lite_rst_n`` sampled low
-     - A block already accepted completes. No new block starts, since ``CTRL.enable`` is 0. A stop at a
-       framing error ends, because ``ERRCTL`` and ``STATUS.framing_error`` are cleared.
+     - A block already accepted completes. As after a write that clears ``CTRL.enable``, a first beat can still be
+       transferred at the ``clk`` edge after the ``lite_clk`` edge at which ``lite_rst_n`` is first sampled low,
+       and none later. A stop at a framing error ends, because ``ERRCTL`` and ``STATUS.framing_error`` are
+       cleared.
      - The slave drops any access in progress, and ``CTRL``, ``ERRCTL`` and ``STATUS.framing_error`` are
        cleared. For a dropped table write, the entry keeps its old value when ``lite_rst_n`` is first sampled low
        at one of the two ``lite_clk`` edges after the one that accepted the write, and holds the new value when it

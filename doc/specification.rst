@@ -15,11 +15,11 @@ This document fixes every rule that the RTL, the reference model in ``model/`` a
 ports and registers are tabled in the interface description.
 
 Two builds share this document. The RTL in ``rtl/`` is the base design, which implements register map revision 1
-and has no ``ERRCTL``: a framing error only sets ``STATUS.framing_error``. The release is the ``ERRCTL`` ECO, a copy
-of the sources with ``eco/errctl.patch`` applied, which implements revision 2, and its layout is the base layout
-changed on spare cells and metal alone. What this document says of ``ERRCTL`` holds for the ECO build only. The
-reference model gives revision 1 by default and revision 2 with ``stop_on_error`` set (``rdoq_run
---stop-on-error``).
+and has no ``ERRCTL``: a framing error only sets ``STATUS.framing_error``. Every delivered design is built from a
+copy of the sources with ``eco/errctl.patch`` and ``eco/table_reset.patch`` applied and implements revision 2; the
+grades' layouts are the base layouts changed on spare cells and metal alone. What this document says of
+``ERRCTL`` holds for the delivered designs only. The reference model gives revision 1 by default and revision 2
+with ``stop_on_error`` set (``rdoq_run --stop-on-error``).
 
 Parameters
 ----------
@@ -70,16 +70,17 @@ while that reset is low, so a reset reaches gated registers while the engine is 
    access to ``STATUS`` or to a table entry while the core domain is in reset is answered with SLVERR (see the
    interface description).
 
-   A table write that the slave has accepted and not yet answered when ``rst_n`` is sampled low ends with SLVERR.
-   Its entry is written at the fifth rising edge of ``clk`` after the ``lite_clk`` edge that accepted the write.
-   The entry keeps its old value when ``rst_n`` is sampled low at any of these five edges, and holds the new value
-   when the reset comes later, although the response is then SLVERR.
+   The interface description, section *Reset behaviour*, gives the response of a table write that the slave has
+   accepted and not yet answered when ``rst_n`` is sampled low. Its entry is written at the fifth rising edge of
+   ``clk`` after the ``lite_clk`` edge that accepted the write. The entry keeps its old value when ``rst_n`` is
+   sampled low at any of these five edges, and holds the new value when the reset comes later.
 
 ``lite_rst_n`` alone
    clears the AXI4-Lite slave, ``CTRL``, ``ERRCTL`` and ``STATUS.framing_error``. ``CTRL.enable`` returns to 0,
-   so no new block is started. A block whose first beat was accepted completes. As AXI4 requires of the
-   interface reset, the master holds every ``valid`` low while ``lite_rst_n`` is low. The slave's ``ready`` and
-   ``valid`` outputs are low in every cycle that follows an edge at which ``lite_rst_n`` was sampled low.
+   which closes the gate of first beats as a write of 0 does (section *Starting and stopping*). A block whose
+   first beat was accepted completes. As AXI4 requires of the interface reset, the master holds every ``valid``
+   low while ``lite_rst_n`` is low. The slave's ``ready`` and ``valid`` outputs are low in every cycle that
+   follows an edge at which ``lite_rst_n`` was sampled low.
 
 The cost tables have no reset. Their power-up value is undefined, and software loads them before it sets
 ``CTRL.enable``. They keep their contents through both resets.
